@@ -1,0 +1,121 @@
+.. ============================================================================
+.. design_review.rst : plan review findings and their coverage
+.. ============================================================================
+
+=============================
+Gismondine-CR design review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by readers
+who had no part in it, each working concrete cases through it. A second reading
+of the plan and the requirements later added the cases C1 to C5. The table
+lists every fault found, how the design answers it, and the test or run that
+covers it. Run names are those of the testbench (``+test=NAME``) and of the
+model's own tests (``model/test_model.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A PN945 header has 434 symbols with x(t) = x(t-511). A 365-symbol window
+       gives a 70-symbol plateau, so the frame start is off by up to 69
+       symbols and the sweep picks a random step.
+     - serious
+     - W = 434, history depth 945, taps at 165, 255, 420, 434, 511 and 945,
+       with the macro map of specification section 7.
+     - acq945, acq420; model tests of frame start, step and the per-macro
+       access count for every q
+   * - R2
+     - State entries, history rows and slot ownership start unknown after
+       power-up or a mid-traffic rst_smp_n, so outputs are X and the running
+       sums carry a bias that never decays.
+     - serious
+     - Clear pass of 260 cycles after every release of rst_smp_n, ports closed.
+     - reset_smp; four-state simulation with memories that start unknown
+   * - R3
+     - Np is 3 more than a multiple of 4, so the last three header samples
+       stay in staging and the last row keeps old data.
+     - moderate
+     - The last sample writes the partial word with the fourth sample zero.
+     - acq945, acq420 straight after reset, with memories that start unknown
+   * - R4
+     - Pairing after the crossing idles slots on first samples; round-robin
+       input 2% above nominal overflows in about 15,000 cycles.
+     - serious
+     - Pairing on the clk_ch side; whole pairs cross in the 64x64 register file.
+     - orders (round-robin order at nominal and 1% above)
+   * - R5
+     - Two symbols of one channel in a row with a one-slot interlock give 0.89
+       times the nominal rate.
+     - serious
+     - Two-pair lookahead taking the oldest pair whose channel differs from
+       the previous slot's.
+     - orders (two pairs per channel at nominal and 1% above)
+   * - R6
+     - A short rst_smp_n pulse clears the read pointer while the old
+       synchronized write pointer remains, so delivered entries are replayed.
+     - serious
+     - Flush handshake with both pointers held at zero until the other side
+       acknowledges.
+     - reset_sweep
+   * - R7
+     - A reset of clk_ch alone loses about eight symbols of every channel,
+       leaving captures and frame counters misaligned with tr_lock high.
+     - moderate
+     - All 32 channels return to search after a clk_ch reset; a pair dropped
+       on overflow returns its own channel.
+     - reset_ch, overflow
+   * - R8
+     - rst_smp_n falling just before the edge that sets reg_ack leaves reg_ack
+       high for a cycle in reset, or for the whole reset with clk_smp stopped.
+     - moderate
+     - reg_ack and tr_valid gated at the port by the asynchronously asserted
+       reset synchronizer output.
+     - reset_smp
+   * - C1
+     - A tie in the correlation one symbol before the peak makes the capture
+       start one symbol early; the PN is then shifted by one and every step
+       is wrong.
+     - serious
+     - The sweep tests PN phases d = -1, 0, +1 and corrects frame_pos by the
+       best d.
+     - acq945, acq420; model test of a forced one-symbol error
+   * - C2
+     - A sample clock 20 ppm off the transmitter's slips the symbol count by
+       one in about eleven PN945 frames, after which the loop sees noise.
+     - serious
+     - Early, on-time and late agreement counts on every header in TRACK move
+       frame_pos by one symbol when a neighbour wins.
+     - slip; model test of a dropped symbol
+   * - C3
+     - A capture abandoned by a return to search, or by a channel that stops
+       sending, keeps its slot, so after four such events no channel can
+       acquire.
+     - serious
+     - A return to search frees and cancels the slot; a slot whose owner sends
+       no pair for 4096 cycles is freed.
+     - overflow
+   * - C4
+     - A register access caught by rst_smp_n leaves the master waiting for
+       reg_ack while the port waits for reg_req to fall.
+     - moderate
+     - A reg_req still high when the clear pass ends is served as a new access.
+     - reset_smp
+   * - C5
+     - A clk_ch reset changes several bits of the Gray write pointer at once;
+       seen before the flush request, it makes the read side pop a stale
+       entry.
+     - serious
+     - Synchronized pointers pass two more flip-flops than the flush request.
+     - reset_ch, reset_sweep (RTL simulation gives both synchronizers the same
+       latency, so these runs cannot show the skew; the fix rests on the
+       structure)

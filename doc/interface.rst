@@ -146,7 +146,9 @@ The ch\_ port is open again at most 40 clk_ch cycles after rst_ch_n rises, and
 at most 300 clk_smp cycles after rst_smp_n rises, provided both clocks run. A
 sample offered before then is discarded. The first sample after the port opens
 is a sample a of its channel. Every pair written after the port opens is
-delivered once, and no pair is delivered twice.
+delivered once, and no pair is delivered twice. Up to two pairs that the read
+side had already taken into its lookahead when the reset began may still be
+delivered. Pairs still in the buffer are discarded.
 
 A register access is served from the first clk_smp cycle after the clear pass
 ends. A reg_req that is still high at that moment, including one raised before
@@ -164,7 +166,7 @@ resource. Where it says the order is free, either outcome is correct.
 case                                           outcome
 =============================================  ==============================================================================
 register read of a channel against its pair    the read uses the free slot cycle 1 of the state RAM and never delays a pair;
-                                               the word shows the state before or after a pair in flight (order free)
+                                               the word may lag up to two pairs of that channel in flight (order free)
 register write of DETECT, QUANT, LOOP          takes effect for the pairs of the next slot; pairs in flight use either value
                                                (order free)
 fifth channel wanting a header slot            it stays DETECTED and tries again at its next frame's PN start; slots go to
@@ -177,7 +179,7 @@ full crossing buffer                           the arriving pair is dropped, ove
 access in the first cycle after a reset ends   served normally (section 5)
 reset in mid-transfer                          register access lost and not acknowledged; pairs in the buffer discarded;
                                                a pair of which only sample a arrived before rst_ch_n is discarded
-sweep result against the channel's frame start applied at the first frame_pos 0 after the result is ready
+sweep result against the frame start           applied at the first frame_pos 0 after the result is ready
 =============================================  ==============================================================================
 
 7 Throughput

@@ -158,9 +158,11 @@ bits       field
 [13:0]     Q of sample b
 =========  ================================================================
 
-A pair that finds the buffer full or closed is dropped. A drop on a full buffer
-sets the sticky overflow bit (STATUS[0], cleared only by rst_ch_n) and the
-channel's lost flag. The lost flag travels in bit 61 of that channel's next
+A pair that finds the buffer full is dropped. The drop sets the sticky
+overflow bit (STATUS[0], cleared only by rst_ch_n) and the channel's lost flag.
+While the port is closed by a reset of either domain (3.2), samples are
+discarded and the pairing flags are held clear, so the first sample of each
+channel after the port opens is a sample a. The lost flag travels in bit 61 of that channel's next
 written pair and is then cleared. Pairing before the crossing keeps the clk_smp
 side free of any sample-order dependence, because every entry is a complete unit
 of work whatever the channel order at the input.
@@ -204,34 +206,34 @@ The table gives the entry layout. Bit positions are the RTL's and are not
 visible at the ports. The register port shows the fields listed in the interface
 specification.
 
-=============  ======  =====================================================
-field          bits    meaning
-=============  ======  =====================================================
-phase          24      NCO phase P of sample a, unit 2^-24 cycle
-frequency      24      NCO frequency F per sample, signed, unit 2^-24 cycle
-state          3       acquisition state (5.5)
-mode           2       01 PN420, 10 PN945, 00 none
-frame_pos      13      symbol position in the frame, 0 = first header symbol
-pn_state       9       header PN generator state at frame_pos
-pn_previous    1       chip at frame_pos - 1
-agree_early    10      early agreement count (5.7)
-agree_ontime   10      on-time agreement count
-agree_late     10      late agreement count
-locked         1       tr_lock
-missed         1       one failed header since the last good one
-judged         1       this header has been judged
-slot           2       owned header slot
-angle          16      coarse angle theta, unit 2^-16 cycle
-c420_i, c420_q 10, 10  PN420 correlation sum, signed
-e420           9       PN420 window energy
-c945_i, c945_q 11, 11  PN945 correlation sum, signed
-e945           10      PN945 window energy
-peak_valid     1       a peak is being followed
-peak_mode      1       0 PN420, 1 PN945
-peak_metric    22      squared magnitude at the peak
-peak_i, peak_q 11, 11  correlation at the peak
-peak_count     6       symbols left before detection
-=============  ======  =====================================================
+================  ======  =====================================================
+field             bits    meaning
+================  ======  =====================================================
+phase             24      NCO phase P of sample a, unit 2^-24 cycle
+frequency         24      NCO frequency F per sample, signed, unit 2^-24 cycle
+state             3       acquisition state (5.5)
+mode              2       01 PN420, 10 PN945, 00 none
+frame_pos         13      symbol position in the frame, 0 = first header symbol
+pn_state          9       header PN generator state at frame_pos
+pn_previous       1       chip at frame_pos - 1
+agree_early       10      early agreement count (5.7)
+agree_ontime      10      on-time agreement count
+agree_late        10      late agreement count
+locked            1       tr_lock
+missed            1       one failed header since the last good one
+judged            1       this header has been judged
+slot              2       owned header slot
+angle             16      coarse angle theta, unit 2^-16 cycle
+c420_i, c420_q    10, 10  PN420 correlation sum, signed
+e420              9       PN420 window energy
+c945_i, c945_q    11, 11  PN945 correlation sum, signed
+e945              10      PN945 window energy
+peak_valid        1       a peak is being followed
+peak_mode         1       0 PN420, 1 PN945
+peak_metric       22      squared magnitude at the peak
+peak_i, peak_q    11, 11  correlation at the peak
+peak_count        6       symbols left before detection
+================  ======  =====================================================
 
 The fields use 240 of the 256 bits.
 
@@ -251,23 +253,23 @@ A PN420 header is 82 + 255 + 83 symbols and a PN945 header is 217 + 511 + 217,
 so x(t) = x(t - Np) over Ng - Np symbols at the end of each header. The
 running correlations over that window W = Ng - Np are
 
-* C420(t) = C420(t-1) + x(t)·x*(t-255) - x(t-165)·x*(t-420)
-* E420(t) = E420(t-1) + |x(t)|² - |x(t-165)|²
-* C945(t) = C945(t-1) + x(t)·x*(t-511) - x(t-434)·x*(t-945)
-* E945(t) = E945(t-1) + |x(t)|² - |x(t-434)|²
+* ``C420(t) = C420(t-1) + x(t)·x*(t-255) - x(t-165)·x*(t-420)``
+* ``E420(t) = E420(t-1) + |x(t)|² - |x(t-165)|²``
+* ``C945(t) = C945(t-1) + x(t)·x*(t-511) - x(t-434)·x*(t-945)``
+* ``E945(t) = E945(t-1) + |x(t)|² - |x(t-434)|²``
 
-with |x|² = qI² + qQ². Each symbol therefore reads taps 165, 255, 420, 434, 511
+with the energy of x equal to qI² + qQ². Each symbol therefore reads taps 165, 255, 420, 434, 511
 and 945 symbols back. The requirements give 876 symbols (365 + 511), which
 follows the cited paper's pre- and postamble lengths for PN945 (182 and 183);
 these do not add up to 945 with the PN511. A 365-symbol window inside the 434
 matching symbols gives a 70-symbol plateau instead of a peak, so the design uses
 W = 434 and a depth of 945, which the same eight macros hold.
 
-A detector passes when 16·(|C_i| + |C_q|) > THR·E, THR being the DETECT
+A detector passes when ``16·(abs(C_i) + abs(C_q)) > THR·E``, THR being the DETECT
 register. Its peak metric is the squared magnitude P = C_i² + C_q². The
 squared magnitude is used for the peak because a random body product that
 leaves the window adds to the orthogonal component of C, which raises
-|C_i| + |C_q| but hardly changes C_i² + C_q². In the search state each symbol
+abs(C_i) + abs(C_q) but hardly changes C_i² + C_q². In the search state each symbol
 does the following, after the sums are updated:
 
 1. The candidate is PN945 if its detector passes, else PN420 if its detector
@@ -286,6 +288,9 @@ case each (``test_detection_spread_on_random_bodies``), and the sweep's phase
 hypotheses (5.6) cover two symbols each way. frame_pos holds its value in
 SEARCH. The detected mode is
 the peak's, and the coarse angle theta is the CORDIC angle of the peak's C (6.4).
+The CORDIC runs one iteration per pair of the channel while it is DETECTED,
+with its x, y and count held in the entry over the peak record, so the angle is
+ready long before the next frame_pos 0.
 
 5.5 Acquisition sequence
 ------------------------
@@ -343,7 +348,7 @@ k with one PN phase hypothesis d. A hypothesis (k, d) has the sum
 
 * S(k, d) = sum over n = 0 .. Np-1 of h(n) · conj(c(n + d)·(1 + j)) · e^(-j2π·k·n/Np)
 
-evaluated as defined in 6.5, and the metric |Re S| + |Im S|. PN945 takes k from
+evaluated as defined in 6.5, and the metric abs(Re S) + abs(Im S). PN945 takes k from
 -21 to 21 and PN420 from -11 to 11. d takes -2, -1, 0, +1 and +2, so that a frame start
 found up to two symbols early or late still gives the right step. For each d
 in that order the bank runs ceil(K / LANES) passes over the slot's Np samples,
@@ -424,14 +429,14 @@ falls. Per-channel reads use the free cycle 1 of the state RAM.
 
 All rounding below is floor(x + 0.5). Shifts of signed values are arithmetic.
 
-=========  ===========  ==========================================
-table      index        entry
-=========  ===========  ==========================================
-COS10(p)   p in 0..1023 floor(2047·cos(2π·p/1024) + 0.5), signed 12
-SIN10(p)   p in 0..1023 floor(2047·sin(2π·p/1024) + 0.5), signed 12
-COS8(a)    a in 0..255  floor(255·cos(2π·a/256) + 0.5), signed 9
-SIN8(a)    a in 0..255  floor(255·sin(2π·a/256) + 0.5), signed 9
-=========  ===========  ==========================================
+=========  ============  ==============================================
+table      index         entry
+=========  ============  ==============================================
+COS10(p)   p, 0 to 1023  floor(2047·cos(2π·p/1024) + 0.5), signed 12
+SIN10(p)   p, 0 to 1023  floor(2047·sin(2π·p/1024) + 0.5), signed 12
+COS8(a)    a, 0 to 255   floor(255·cos(2π·a/256) + 0.5), signed 9
+SIN8(a)    a, 0 to 255   floor(255·sin(2π·a/256) + 0.5), signed 9
+=========  ============  ==============================================
 
 6.2 Derotator
 -------------
@@ -477,7 +482,7 @@ CORDIC in 16-bit angle units (2^16 per cycle):
 The NCO frequency for step k is
 
 * F(theta, k) = ((theta + 65536·k) · M) >> 16, with M = 16416 for PN945 and
-  32896 for PN420,
+  32896 for PN420, and F wraps modulo 2^24,
 
 that is (theta/2^16 + k) / (2·Np) cycles per sample in units of 2^-24.
 
@@ -493,7 +498,7 @@ a = phase[15:8]. For header sample n = (h_i, h_q):
 * ru = u·COS8(a) + v·SIN8(a), rv = v·COS8(a) - u·SIN8(a)
 * acc_i += ru >> 8, acc_q += rv >> 8
 
-and the metric is |acc_i| + |acc_q| after n = Np - 1. acc_i and acc_q fit 28
+and the metric is abs(acc_i) + abs(acc_q) after n = Np - 1. acc_i and acc_q fit 28
 bits.
 
 6.6 Slot watchdog
@@ -501,7 +506,7 @@ bits.
 
 Each owned slot has a counter that every pair of its owner clears. A slot whose
 owner sends no pair for 4096 cycles is freed and its capture or sweep
-cancelled, so that a channel the channelizer stops sending during its capture
+cancelled (a freed slot can be claimed once its cancel has been sent), so that a channel the channelizer stops sending during its capture
 cannot hold a slot forever. The owner returns to search at its next pair.
 
 7 Memories
@@ -539,21 +544,32 @@ The table gives the loop's cycles, counted from the state read in slot cycle 0.
 The phase error of a pair reaches the channel's derotation at most eight cycles
 after its state read, including forwarding around the state RAM.
 
-=======  ==============================================================
-cycle    stage
-=======  ==============================================================
-0        state RAM read issued
-1        state registered, forwarding from the write-back register
-2        NCO phase for samples a and b
-3, 4     sine and cosine lookup, a then b
-4 to 6   complex multiply, two stages, a then b
-6        phase detector on sample a
-7        loop filter, new phase and frequency, new state
-8        write-back (slot cycle 2), forwarded into the next pair's NCO stage
-=======  ==============================================================
+=========  ==============================================================
+cycle      stage
+=========  ==============================================================
+-6         slot rule picks the pair, symbol counts of both candidates read
+-5         pair issued, force flag read, slot watchdog cleared
+-5, -4     history tap addresses and access schedule
+-3 to -1   history reads and word merge, one slot ahead of the state read
+0          state RAM read issued
+1          state registered, slot ownership checked, correlation sums
+2          forwarding mux, NCO phase, sine and cosine lookup for sample a
+3          lookup for sample b
+3 to 5     complex multiply of sample a, three stages
+4 to 6     complex multiply of sample b
+6          derotated sample a (output and header capture), phase detector
+7          derotated sample b, loop filter selects among prepared candidates
+8          write-back (slot cycle 2), forwarded into the next pair's NCO stage
+=========  ==============================================================
+
+The correlation magnitudes, squares and peak comparison run in cycles 3 to 7,
+and the acquisition decisions in cycle 4 with the slot table updated in cycle
+5.
 
 The next pair of the same channel starts six cycles or more after this one
-(5.3), so its NCO stage at cycle 8 or later takes the corrected phase.
+(5.3). The only pair that can read a stale entry is one two slots later; it
+takes the write-back register, loaded at its own cycle 2, in place of the RAM
+data. A pair three slots later reads the RAM after the write.
 
 9 Test
 ======

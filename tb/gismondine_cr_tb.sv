@@ -1,0 +1,2333 @@
+// ============================================================================
+// gismondine_cr_tb.sv : self-checking top-level testbench
+// ============================================================================
+`timescale 1ns/1ps
+
+module gismondine_cr_tb;
+
+  // ==========================================================================
+  // Sizes, register map and field codes
+  // ==========================================================================
+  localparam int STIMULUS_DEPTH = 1 << 21;
+  localparam int EXPECTED_DEPTH = 1 << 21;
+  localparam int CONFIG_DEPTH   = 256;
+  localparam int ID_DEPTH       = 1 << 18;
+
+  localparam logic [7:0] ADDR_ID        = 8'h00;
+  localparam logic [7:0] ADDR_DETECT    = 8'h01;
+  localparam logic [7:0] ADDR_QUANT     = 8'h02;
+  localparam logic [7:0] ADDR_LOOP      = 8'h03;
+  localparam logic [7:0] ADDR_STATUS    = 8'h04;
+  localparam logic [7:0] ADDR_LOST      = 8'h05;
+  localparam logic [7:0] ADDR_PAIRS     = 8'h06;
+  localparam logic [7:0] ADDR_CH_STATUS = 8'h40;
+  localparam logic [7:0] ADDR_CH_FREQ   = 8'h60;
+
+  localparam logic [31:0] ID_VALUE      = 32'h4743_5201;
+  localparam logic [31:0] DETECT_RESET  = 32'd8;
+  localparam logic [31:0] QUANT_RESET   = 32'd1024;
+  localparam logic [31:0] LOOP_RESET    = 32'h0000_040E;
+  localparam logic [31:0] DETECT_MASK   = 32'h0000_001F;
+  localparam logic [31:0] QUANT_MASK    = 32'h0000_1FFF;
+  localparam logic [31:0] LOOP_MASK     = 32'h0000_1F1F;
+
+  localparam int STATE_SEARCH   = 0;
+  localparam int STATE_DETECTED = 1;
+  localparam int STATE_CAPTURE  = 2;
+  localparam int STATE_SWEEP    = 3;
+  localparam int STATE_TRACK    = 4;
+
+  localparam int CLEAR_PASS_CYCLES  = 260;
+  localparam int SMP_REOPEN_CYCLES  = 300;
+  localparam int CH_REOPEN_CYCLES   = 40;
+  localparam int ACCESS_MAX_CYCLES  = 12;
+  localparam int LATENCY_MAX_CYCLES = 60;
+  localparam int WATCHDOG_CYCLES    = 4096;
+
+  // nominal rate is 500 samples per 1000 clk_smp cycles, given per clk_ch cycle
+  localparam real NOMINAL_PER_CH_CYCLE = 0.5 * 1.000 / 1.0334;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  real smp_period  = 1.0334;
+  real ch_period   = 1.000;
+  real ch_offset   = 0.2371;
+
+  logic clk_smp  = 1'b0;
+  logic clk_ch   = 1'b0;
+  logic scan_clk = 1'b0;
+
+  bit  smp_stop    = 1'b0;
+  bit  smp_parked  = 1'b0;
+  real smp_rise_time = 0.0;
+  longint smp_cycle  = 0;
+  longint ch_cycle   = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", smp_period));
+    forever begin
+      #(smp_period / 2.0) clk_smp = 1'b1;
+      #(smp_period / 2.0) clk_smp = 1'b0;
+      if (smp_stop) begin
+        smp_parked = 1'b1;
+        wait (!smp_stop);
+        smp_parked = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    #(ch_offset);
+    forever begin
+      #(ch_period / 2.0) clk_ch = 1'b1;
+      #(ch_period / 2.0) clk_ch = 1'b0;
+    end
+  end
+
+  always @(posedge clk_smp) begin
+    smp_cycle     <= smp_cycle + 1;
+    smp_rise_time  = $realtime;
+  end
+
+  always @(posedge clk_ch) ch_cycle <= ch_cycle + 1;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+  logic        rst_smp_n = 1'b0;
+  logic        rst_ch_n  = 1'b0;
+  logic        ch_valid  = 1'b0;
+  logic [4:0]  ch_chan   = '0;
+  logic [13:0] ch_i      = '0;
+  logic [13:0] ch_q      = '0;
+  logic        tr_valid;
+  logic [4:0]  tr_chan;
+  logic [15:0] tr_i;
+  logic [15:0] tr_q;
+  logic        tr_frame_start;
+  logic [1:0]  tr_header_mode;
+  logic        tr_lock;
+  logic        reg_req   = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [7:0]  reg_addr  = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+  logic        reg_ack;
+  logic        scan_en   = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [7:0]  scan_in   = '0;
+  logic [7:0]  scan_out;
+
+  gismondine_cr dut (
+    .clk_smp        (clk_smp),
+    .clk_ch         (clk_ch),
+    .ch_valid       (ch_valid),
+    .ch_chan        (ch_chan),
+    .ch_i           (ch_i),
+    .ch_q           (ch_q),
+    .tr_valid       (tr_valid),
+    .tr_chan        (tr_chan),
+    .tr_i           (tr_i),
+    .tr_q           (tr_q),
+    .tr_frame_start (tr_frame_start),
+    .tr_header_mode (tr_header_mode),
+    .tr_lock        (tr_lock),
+    .reg_req        (reg_req),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_rdata      (reg_rdata),
+    .reg_ack        (reg_ack),
+    .scan_clk       (scan_clk),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .rst_smp_n      (rst_smp_n),
+    .rst_ch_n       (rst_ch_n)
+  );
+
+  // ==========================================================================
+  // Verdict
+  // ==========================================================================
+  int    error_count = 0;
+  string test_name   = "workload";
+  int    seed        = 1;
+  bit    debug_trace = 1'b0;
+
+  int    print_limit = 40;
+
+  function automatic void fail(input string reason);
+    error_count++;
+    if (error_count <= print_limit)
+      $display("BENCH FAIL: %s (at %0.3f ns)", reason, $realtime);
+    else if (error_count == print_limit + 1)
+      $display("BENCH FAIL: further failures are not printed");
+  endfunction
+
+  function automatic void note(input string text);
+    $display("[%0.1f ns] %s", $realtime, text);
+  endfunction
+
+  task automatic end_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d check(s) failed in test %s", error_count, test_name);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Reset monitors
+  // ==========================================================================
+  bit     checks_on          = 1'b0;
+  real    smp_reset_fall     = -1.0e9;
+  real    smp_reset_rise     = -1.0e9;
+  real    ch_reset_fall      = -1.0e9;
+  real    ch_reset_rise      = -1.0e9;
+  longint smp_release_cycle  = -100000;
+  bit     smp_released       = 1'b0;
+
+  always @(negedge rst_smp_n) begin
+    smp_reset_fall = $realtime;
+    smp_released   = 1'b0;
+    #0.001;
+    if (checks_on && reg_ack !== 1'b0)
+      fail("reg_ack still high 1 ps after rst_smp_n fell");
+    if (checks_on && tr_valid !== 1'b0)
+      fail("tr_valid still high 1 ps after rst_smp_n fell");
+  end
+
+  always @(posedge rst_smp_n) begin
+    smp_reset_rise    = $realtime;
+    smp_release_cycle = smp_cycle;
+    smp_released      = 1'b1;
+  end
+
+  always @(negedge rst_ch_n) ch_reset_fall = $realtime;
+  always @(posedge rst_ch_n) ch_reset_rise = $realtime;
+
+  function automatic bit in_smp_quiet_time();
+    return !rst_smp_n || (smp_cycle - smp_release_cycle <= CLEAR_PASS_CYCLES);
+  endfunction
+
+  always @(posedge tr_valid) begin
+    if (checks_on && in_smp_quiet_time())
+      fail($sformatf("tr_valid rose during rst_smp_n or its clear pass (%0d cycles after release)",
+                     smp_cycle - smp_release_cycle));
+  end
+
+  // ==========================================================================
+  // Register port monitors
+  // ==========================================================================
+  real         reg_req_rise_time  = 0.0;
+  real         reg_req_fall_time  = 0.0;
+  real         reg_ack_rise_time  = 0.0;
+  real         reg_ack_fall_time  = 0.0;
+  int          reg_ack_rises      = 0;
+  bit          ack_seen_high      = 1'b0;
+  logic [31:0] ack_seen_rdata     = '0;
+
+  always @(posedge reg_ack) begin
+    reg_ack_rise_time = $realtime;
+    reg_ack_rises++;
+    if (checks_on) begin
+      if (reg_req !== 1'b1)
+        fail("reg_ack rose while reg_req was low");
+      if (rst_smp_n !== 1'b1)
+        fail("reg_ack rose while rst_smp_n was low");
+      else if (smp_cycle - smp_release_cycle < CLEAR_PASS_CYCLES)
+        fail($sformatf("reg_ack rose %0d cycles after rst_smp_n release, inside the clear pass",
+                       smp_cycle - smp_release_cycle));
+    end
+  end
+
+  always @(negedge reg_ack) begin
+    reg_ack_fall_time = $realtime;
+    if (checks_on && reg_req === 1'b1 && rst_smp_n === 1'b1)
+      fail("reg_ack fell while reg_req was still high");
+  end
+
+  always @(negedge clk_smp) begin
+    if (checks_on && reg_ack === 1'b1 && ack_seen_high && reg_rdata !== ack_seen_rdata)
+      fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high",
+                     ack_seen_rdata, reg_rdata));
+    ack_seen_high  = (reg_ack === 1'b1);
+    ack_seen_rdata = reg_rdata;
+  end
+
+  always @(reg_addr or reg_write or reg_wdata) begin
+    if (checks_on && (reg_req === 1'b1 || reg_ack === 1'b1))
+      fail("testbench changed held register data during an access");
+  end
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+  // Loops in this bench carry unroll_disable. Unrolled loops around the inlined
+  // register tasks make the generated model too large to compile in time.
+  real reg_setup_ns = 2.0;
+
+  task automatic reg_raise(input bit write, input logic [7:0] address, input logic [31:0] data);
+    if (reg_ack !== 1'b0 || reg_req !== 1'b0)
+      wait (reg_ack === 1'b0 && reg_req === 1'b0);
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    #(reg_setup_ns);
+    reg_req           = 1'b1;
+    reg_req_rise_time = $realtime;
+  endtask
+
+  // waits for reg_ack, checks the access time from reg_req
+  task automatic reg_wait_ack(output logic [31:0] data, input int limit_cycles = ACCESS_MAX_CYCLES);
+    bit timed_out;
+    timed_out = 1'b0;
+    while (reg_ack !== 1'b1 && !timed_out) begin
+      @(posedge clk_smp or posedge reg_ack);
+      if ($realtime - reg_req_rise_time > (limit_cycles + 4) * smp_period)
+        timed_out = 1'b1;
+    end
+    if (timed_out) begin
+      fail($sformatf("no reg_ack within %0d cycles of reg_req (address %02h)", limit_cycles, reg_addr));
+      data = 'x;
+    end else begin
+      #0.01;
+      data = reg_rdata;
+      if (reg_ack_rise_time - reg_req_rise_time > limit_cycles * smp_period + 0.002)
+        fail($sformatf("register access to %02h took %0.3f ns, over %0d clk_smp cycles",
+                       reg_addr, reg_ack_rise_time - reg_req_rise_time, limit_cycles));
+    end
+  endtask
+
+  // lowers reg_req, checks that reg_ack falls two or three cycles later
+  task automatic reg_lower();
+    real fall_start;
+    reg_req           = 1'b0;
+    reg_req_fall_time = $realtime;
+    fall_start        = $realtime;
+    while (reg_ack === 1'b1 && $realtime - fall_start < 8 * smp_period)
+      @(posedge clk_smp or negedge reg_ack);
+    #0.001;
+    if (reg_ack === 1'b1)
+      fail("reg_ack did not fall after reg_req fell");
+    else if (rst_smp_n === 1'b1 && smp_stop == 1'b0) begin
+      if (reg_ack_fall_time - fall_start <= smp_period - 0.002 ||
+          reg_ack_fall_time - fall_start > 3.0 * smp_period + 0.002)
+        fail($sformatf("reg_ack fell %0.3f ns after reg_req, not two or three cycles",
+                       reg_ack_fall_time - fall_start));
+    end
+  endtask
+
+  // One process performs the complete accesses, so that the access code is
+  // built once and not inlined at every call.
+  bit          access_start   = 1'b0;
+  bit          access_done    = 1'b0;
+  bit          access_write   = 1'b0;
+  logic [7:0]  access_address = '0;
+  logic [31:0] access_wdata   = '0;
+  logic [31:0] access_rdata   = '0;
+
+  initial begin
+    forever begin
+      wait (access_start);
+      access_start = 1'b0;
+      reg_raise(access_write, access_address, access_wdata);
+      reg_wait_ack(access_rdata);
+      reg_lower();
+      access_done = 1'b1;
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data_in,
+                            output logic [31:0] data_out);
+    access_write   = write;
+    access_address = address;
+    access_wdata   = data_in;
+    access_done    = 1'b0;
+    access_start   = 1'b1;
+    wait (access_done);
+    data_out = access_rdata;
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic reg_write_word(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic expect_reg(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %02h reads %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  function automatic int status_state(input logic [31:0] value);
+    return int'(value[2:0]);
+  endfunction
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+  logic [47:0] stimulus [0:STIMULUS_DEPTH-1];
+  logic [47:0] expected [0:EXPECTED_DEPTH-1];
+  logic [39:0] config_words [0:CONFIG_DEPTH-1];
+  logic [63:0] final_words [0:31];
+  int          stimulus_count = 0;
+  int          expected_count = 0;
+  int          config_count   = 0;
+  int          expected_first [32];
+  int          expected_total [32];
+  bit          channel_active [32];
+  string       case_loaded    = "";
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic void print_summary(input string path);
+    int    handle;
+    string line;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return;
+    while ($fgets(line, handle) != 0)
+      $write("  summary: %s", line);
+    $fclose(handle);
+  endfunction
+
+  // returns 0 when a file is missing or malformed
+  function automatic bit load_case(input string name);
+    string folder;
+    int    previous_channel;
+    folder = {"tests/cases/", name, "/"};
+
+    /* verilator unroll_disable */
+    foreach (stimulus[n]) stimulus[n] = '1;
+    /* verilator unroll_disable */
+    foreach (expected[n]) expected[n] = '1;
+    /* verilator unroll_disable */
+    foreach (config_words[n]) config_words[n] = '1;
+    /* verilator unroll_disable */
+    foreach (final_words[n]) final_words[n] = '1;
+    case_loaded = "";
+
+    if (!file_exists({folder, "stimulus.hex"}) || !file_exists({folder, "expected.hex"}) ||
+        !file_exists({folder, "final.hex"})) begin
+      fail($sformatf("case %s is missing from %s (stimulus.hex, expected.hex and final.hex are needed)",
+                     name, folder));
+      return 1'b0;
+    end
+
+    $readmemh({folder, "stimulus.hex"}, stimulus);
+    $readmemh({folder, "expected.hex"}, expected);
+    $readmemh({folder, "final.hex"}, final_words);
+    if (file_exists({folder, "config.hex"}))
+      $readmemh({folder, "config.hex"}, config_words);
+
+    stimulus_count = 0;
+    while (stimulus_count < STIMULUS_DEPTH && stimulus[stimulus_count] !== '1)
+      stimulus_count++;
+    expected_count = 0;
+    while (expected_count < EXPECTED_DEPTH && expected[expected_count] !== '1)
+      expected_count++;
+    config_count = 0;
+    while (config_count < CONFIG_DEPTH && config_words[config_count] !== '1)
+      config_count++;
+    if (stimulus_count == 0 || expected_count == 0) begin
+      fail($sformatf("case %s has an empty stimulus.hex or expected.hex", name));
+      return 1'b0;
+    end
+    /* verilator unroll_disable */
+    foreach (final_words[c])
+      if (final_words[c] === '1) begin
+        fail($sformatf("case %s: final.hex has fewer than 32 lines", name));
+        return 1'b0;
+      end
+
+    // index expected outputs by channel
+    /* verilator unroll_disable */
+    foreach (expected_first[c]) begin
+      expected_first[c] = 0;
+      expected_total[c] = 0;
+      channel_active[c] = 1'b0;
+    end
+    previous_channel = -1;
+    /* verilator unroll_disable */
+    for (int n = 0; n < expected_count; n++) begin
+      int channel;
+      channel = int'(expected[n][47:40]);
+      if (channel > 31) begin
+        fail($sformatf("case %s: expected.hex line %0d has channel %0d", name, n + 1, channel));
+        return 1'b0;
+      end
+      if (channel != previous_channel) begin
+        if (expected_total[channel] != 0) begin
+          fail($sformatf("case %s: expected.hex is not grouped by channel (channel %0d at line %0d)",
+                         name, channel, n + 1));
+          return 1'b0;
+        end
+        expected_first[channel] = n;
+        previous_channel        = channel;
+      end
+      expected_total[channel]++;
+    end
+    /* verilator unroll_disable */
+    for (int n = 0; n < stimulus_count; n++)
+      channel_active[stimulus[n][36:32]] = 1'b1;
+
+    case_loaded = name;
+    note($sformatf("case %s: %0d input samples, %0d output samples, %0d register writes",
+                   name, stimulus_count, expected_count, config_count));
+    print_summary({folder, "summary.txt"});
+    return 1'b1;
+  endfunction
+
+  // offsets of the acquiring channels, from the case's summary table
+  bit  summary_has_offset [32];
+  real summary_offset_hz  [32];
+  int  summary_mode       [32];
+
+  function automatic void load_summary_offsets(input string name);
+    int    handle;
+    string line;
+    /* verilator unroll_disable */
+    foreach (summary_has_offset[c]) summary_has_offset[c] = 1'b0;
+    handle = $fopen({"tests/cases/", name, "/summary.txt"}, "r");
+    if (handle == 0)
+      return;
+    while ($fgets(line, handle) != 0) begin
+      int    channel, offset, step, shift, fields;
+      string mode;
+      fields = $sscanf(line, "%d %s %d %d %d", channel, mode, offset, step, shift);
+      if (fields == 5 && channel >= 0 && channel < 32 && (mode == "PN945" || mode == "PN420")) begin
+        summary_has_offset[channel] = 1'b1;
+        summary_offset_hz[channel]  = real'(offset);
+        summary_mode[channel]       = (mode == "PN945") ? 945 : 420;
+      end
+    end
+    $fclose(handle);
+  endfunction
+
+  // the tracked NCO frequency lies within half a sweep step of the channel's offset
+  task automatic check_offsets(input string label);
+    /* verilator unroll_disable */
+    for (int c = 0; c < 32; c++)
+      if (summary_has_offset[c]) begin
+        logic [31:0] value;
+        real         step_hz, wanted, got;
+        step_hz = 7.56e6 / ((summary_mode[c] == 945) ? 511.0 : 255.0);
+        reg_read(ADDR_CH_FREQ + 8'(c), value);
+        got    = real'($signed(value)) * 15.12e6 / 16777216.0;
+        wanted = summary_offset_hz[c];
+        if (got - wanted > step_hz / 2.0 || wanted - got > step_hz / 2.0)
+          fail($sformatf("%s: channel %0d tracks %0.0f Hz against an offset of %0.0f Hz, more than half a step (%0.0f Hz) off",
+                         label, c, got, wanted, step_hz / 2.0));
+      end
+  endtask
+
+  task automatic apply_config();
+    /* verilator unroll_disable */
+    for (int n = 0; n < config_count; n++)
+      reg_write_word(config_words[n][39:32], config_words[n][31:0]);
+  endtask
+
+  // ==========================================================================
+  // Sample identities for traffic of channels in search
+  // ==========================================================================
+  // In SEARCH F = P = 0, so each component leaves as (x * 2047 + 512) >>> 10.
+  // Values stay below the reset quantizer threshold, so no header is ever seen.
+  int  next_id = 0;
+  byte id_channel   [ID_DEPTH];
+  bit  id_second    [ID_DEPTH];
+  bit  id_free      [ID_DEPTH];
+  bit  id_delivered [ID_DEPTH];
+  real id_time      [ID_DEPTH];
+  int  id_window    [ID_DEPTH];
+
+  function automatic int derotate_zero(input int x);
+    return (x * 2047 + 512) >>> 10;
+  endfunction
+
+  function automatic int id_i(input int id);
+    return (id % 2048) - 1024;
+  endfunction
+
+  function automatic int id_q(input int id);
+    return (id / 2048) - 1024;
+  endfunction
+
+  function automatic int undo_derotation(input int y, output bit found);
+    found = 1'b0;
+    /* verilator unroll_disable */
+    for (int x = (y >>> 1) - 2; x <= (y >>> 1) + 2; x++)
+      if (derotate_zero(x) == y) begin
+        found = 1'b1;
+        return x;
+      end
+    return 0;
+  endfunction
+
+  function automatic int new_id(input int channel, input bit second, input bit free_stream);
+    int id;
+    id = next_id;
+    if (next_id < ID_DEPTH - 1)
+      next_id++;
+    else
+      fail("sample identity space exhausted");
+    id_channel[id]   = byte'(channel);
+    id_second[id]    = second;
+    id_free[id]      = free_stream;
+    id_delivered[id] = 1'b0;
+    id_time[id]      = $realtime;
+    id_window[id]    = -1;
+    return id;
+  endfunction
+
+  // ==========================================================================
+  // Output scoreboard
+  // ==========================================================================
+  typedef enum int {CHECK_NONE, CHECK_MODEL, CHECK_IDS, CHECK_COUNT} check_kind_t;
+
+  check_kind_t channel_check [32];
+  int          out_count     [32];
+  int          model_taken   [32];
+  int          last_a_id     [32];
+  int          last_id       [32];
+  int          first_pair_a  [32];
+  int          first_pair_b  [32];
+  logic [3:0]  first_pair_flags [32];
+  bit          first_pair_seen [32];
+  logic [1:0]  last_mode     [32];
+  bit          last_lock     [32];
+  int          lock_drops    [32];
+  real         last_out_time [32];
+  int          tag_seen [$];
+  logic [1:0]  tag_mode [$];
+  int          tag_channel = -1;
+  longint      delivered_samples = 0;
+  int          model_mismatches  = 0;
+  int          pending_b_channel = -1;
+  longint      pending_b_cycle   = 0;
+  bit          sampling_by_clock = 1'b1;
+  bit          sampling_by_change = 1'b0;
+  real         quiet_from        = 1.0e18;
+  real         quiet_until       = -1.0;
+  real         stale_ch_limit    = 0.0;
+
+  function automatic void scoreboard_clear(input check_kind_t kind);
+    /* verilator unroll_disable */
+    foreach (channel_check[c]) begin
+      channel_check[c]   = kind;
+      out_count[c]       = 0;
+      model_taken[c]     = 0;
+      last_a_id[c]       = -1;
+      last_id[c]         = -1;
+      first_pair_seen[c] = 1'b0;
+      last_mode[c]       = 2'b00;
+      last_lock[c]       = 1'b0;
+      lock_drops[c]      = 0;
+      last_out_time[c]   = -1.0;
+    end
+    delivered_samples = 0;
+    model_mismatches  = 0;
+    pending_b_channel = -1;
+  endfunction
+
+  function automatic void model_compare(input int channel, input logic [15:0] yi, input logic [15:0] yq,
+                                        input bit frame_start, input logic [1:0] mode, input bit lock);
+    logic [47:0] want;
+    int          index;
+    if (model_taken[channel] >= expected_total[channel]) begin
+      if (model_mismatches++ < 10)
+        fail($sformatf("channel %0d delivered more than the %0d samples of the reference model",
+                       channel, expected_total[channel]));
+      return;
+    end
+    index = expected_first[channel] + model_taken[channel];
+    want  = expected[index];
+    if (want[39:24] !== yi || want[23:8] !== yq || want[4] !== frame_start ||
+        want[3:2] !== mode || want[1] !== lock) begin
+      if (model_mismatches++ < 10)
+        fail($sformatf("channel %0d sample %0d: got I %04h Q %04h fs %0b mode %0b lock %0b, model I %04h Q %04h fs %0b mode %0b lock %0b",
+                       channel, model_taken[channel], yi, yq, frame_start, mode, lock,
+                       want[39:24], want[23:8], want[4], want[3:2], want[1]));
+    end
+    model_taken[channel]++;
+  endfunction
+
+  function automatic void id_compare(input int channel, input logic [15:0] yi, input logic [15:0] yq,
+                                     input bit frame_start, input logic [1:0] mode, input bit lock,
+                                     input bit second);
+    bit found_i, found_q;
+    int xi, xq, id;
+    xi = undo_derotation(int'($signed(yi)), found_i);
+    xq = undo_derotation(int'($signed(yq)), found_q);
+    id = (xi + 1024) + 2048 * (xq + 1024);
+    if (!found_i || !found_q || xi < -1024 || xi > 1023 || xq < -1024 || id >= next_id) begin
+      fail($sformatf("channel %0d delivered I %04h Q %04h, which was never offered", channel, yi, yq));
+      return;
+    end
+    if (id_channel[id] != channel) begin
+      fail($sformatf("sample %0d of channel %0d left on channel %0d", id, id_channel[id], channel));
+      return;
+    end
+    if (id_delivered[id])
+      fail($sformatf("sample %0d of channel %0d delivered twice", id, channel));
+    id_delivered[id] = 1'b1;
+    if (mode !== 2'b00 || lock !== 1'b0 || frame_start !== 1'b0)
+      fail($sformatf("channel %0d in search left with mode %0b lock %0b frame start %0b",
+                     channel, mode, lock, frame_start));
+    if (id <= last_id[channel])
+      fail($sformatf("channel %0d delivered sample %0d after sample %0d", channel, id, last_id[channel]));
+    last_id[channel] = id;
+    if (!second) begin
+      if (!id_free[id] && id_second[id])
+        fail($sformatf("channel %0d: sample b %0d left as sample a", channel, id));
+      last_a_id[channel] = id;
+    end else if (id != last_a_id[channel] + 1) begin
+      fail($sformatf("channel %0d paired samples %0d and %0d, which were not offered as a pair",
+                     channel, last_a_id[channel], id));
+    end
+
+    // pairs buffered when a reset hit are discarded
+    if (id_time[id] < smp_reset_fall && $realtime > smp_reset_fall)
+      fail($sformatf("sample %0d offered before rst_smp_n fell was delivered after it", id));
+    if (id_time[id] < ch_reset_fall && $realtime > stale_ch_limit && ch_reset_fall > 0.0)
+      fail($sformatf("sample %0d offered before rst_ch_n fell was delivered %0.1f ns after it",
+                     id, $realtime - ch_reset_fall));
+  endfunction
+
+  function automatic void take_sample();
+    int  channel;
+    bit  second;
+    channel = int'(tr_chan);
+    second  = out_count[channel][0];
+    delivered_samples++;
+    if ($realtime > quiet_from && $realtime < quiet_until)
+      fail($sformatf("channel %0d delivered a sample while no pair could be in flight", channel));
+
+    if (pending_b_channel >= 0 && channel != pending_b_channel)
+      fail($sformatf("sample b of channel %0d did not follow its sample a", pending_b_channel));
+    if (second && pending_b_channel != channel)
+      fail($sformatf("sample b of channel %0d arrived without its sample a just before", channel));
+    pending_b_channel = second ? -1 : channel;
+    pending_b_cycle   = smp_cycle;
+
+    if (!first_pair_seen[channel]) begin
+      if (!second) begin
+        first_pair_a[channel]     = {tr_i, tr_q};
+        first_pair_flags[channel] = {tr_header_mode, tr_lock, tr_frame_start};
+      end else begin
+        first_pair_b[channel]    = {tr_i, tr_q};
+        first_pair_seen[channel] = 1'b1;
+      end
+    end
+    if (last_lock[channel] && tr_lock !== 1'b1)
+      lock_drops[channel]++;
+    if (channel == tag_channel && !second) begin
+      real magnitude;
+      magnitude = $sqrt(real'($signed(tr_i)) ** 2 + real'($signed(tr_q)) ** 2) / (2047.0 / 1024.0) / $sqrt(2.0);
+      tag_seen.push_back(int'((magnitude - 1100.0) / 1000.0 + 0.5));
+      tag_mode.push_back(tr_header_mode);
+    end
+    last_mode[channel]     = tr_header_mode;
+    last_lock[channel]     = tr_lock;
+    last_out_time[channel] = $realtime;
+
+    case (channel_check[channel])
+      CHECK_MODEL: model_compare(channel, tr_i, tr_q, tr_frame_start, tr_header_mode, tr_lock);
+      CHECK_IDS:   id_compare(channel, tr_i, tr_q, tr_frame_start, tr_header_mode, tr_lock, second);
+      default:     ;
+    endcase
+    out_count[channel]++;
+  endfunction
+
+  // a pair cut by rst_smp_n leaves its sample a alone
+  always @(negedge rst_smp_n) begin
+    if (pending_b_channel >= 0) begin
+      out_count[pending_b_channel]++;
+      pending_b_channel = -1;
+    end
+  end
+
+  always @(negedge clk_smp) begin
+    if (checks_on && sampling_by_clock) begin
+      if (tr_valid === 1'b1)
+        take_sample();
+      else if (pending_b_channel >= 0) begin
+        fail($sformatf("sample b of channel %0d missing in the cycle after its sample a", pending_b_channel));
+        pending_b_channel = -1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Output change log for the capture-mode run
+  // ==========================================================================
+  real change_times [$];
+  bit  change_pending = 1'b0;
+  bit  change_logging = 1'b0;
+  int  off_edge_changes = 0;
+
+  always @(tr_valid or tr_chan or tr_i or tr_q or tr_header_mode or tr_lock or tr_frame_start) begin
+    if (change_logging) begin
+      if (change_times.size() == 0 || change_times[$] != $realtime)
+        change_times.push_back($realtime);
+    end
+    if (sampling_by_change && !change_pending) begin
+      change_pending = 1'b1;
+      #0.01;
+      change_pending = 1'b0;
+      if (tr_valid === 1'b1)
+        take_sample();
+      else if (pending_b_channel >= 0) begin
+        fail($sformatf("sample b of channel %0d did not follow its sample a at the next pulse",
+                       pending_b_channel));
+        pending_b_channel = -1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Channelizer drive
+  // ==========================================================================
+  real first_offer_time = -1.0;
+  real last_offer_time  = -1.0;
+  longint offered_samples = 0;
+
+  task automatic drive_idle_cycle();
+    @(posedge clk_ch);
+    #0.2;
+    ch_valid = 1'b0;
+  endtask
+
+  task automatic drive_sample(input int channel, input logic [13:0] i_value, input logic [13:0] q_value);
+    @(posedge clk_ch);
+    #0.2;
+    ch_valid = 1'b1;
+    ch_chan  = 5'(channel);
+    ch_i     = i_value;
+    ch_q     = q_value;
+    if (first_offer_time < 0.0)
+      first_offer_time = $realtime;
+    last_offer_time = $realtime;
+    offered_samples++;
+  endtask
+
+  task automatic send_id_pair(input int channel);
+    int a, b;
+    a = new_id(channel, 1'b0, 1'b0);
+    drive_sample(channel, 14'(id_i(a)), 14'(id_q(a)));
+    id_time[a] = $realtime;
+    b = new_id(channel, 1'b1, 1'b0);
+    drive_sample(channel, 14'(id_i(b)), 14'(id_q(b)));
+    id_time[b] = $realtime;
+  endtask
+
+  // pairs on channels first..last in turn, rate in samples per clk_ch cycle
+  task automatic send_id_burst(input int pairs, input int first_channel, input int last_channel,
+                               input real rate);
+    real credit;
+    int  channel;
+    credit  = 0.0;
+    channel = first_channel;
+    /* verilator unroll_disable */
+    for (int n = 0; n < pairs; n++) begin
+      /* verilator unroll_disable */
+      for (int half = 0; half < 2; half++) begin
+        credit += rate;
+        while (credit < 1.0) begin
+          drive_idle_cycle();
+          credit += rate;
+        end
+        credit -= 1.0;
+        if (half == 0) begin
+          int a;
+          a = new_id(channel, 1'b0, 1'b0);
+          drive_sample(channel, 14'(id_i(a)), 14'(id_q(a)));
+          id_time[a] = $realtime;
+        end else begin
+          int b;
+          b = new_id(channel, 1'b1, 1'b0);
+          drive_sample(channel, 14'(id_i(b)), 14'(id_q(b)));
+          id_time[b] = $realtime;
+        end
+      end
+      channel = (channel == last_channel) ? first_channel : channel + 1;
+    end
+    drive_idle_cycle();
+  endtask
+
+  function automatic int undelivered_since(input real from_time, input string what);
+    int missing;
+    missing = 0;
+    /* verilator unroll_disable */
+    for (int id = 0; id < next_id; id++)
+      if (!id_free[id] && id_time[id] >= from_time && !id_delivered[id]) begin
+        if (missing < 5)
+          fail($sformatf("%s: sample %0d of channel %0d offered at %0.3f ns was not delivered",
+                         what, id, id_channel[id], id_time[id]));
+        missing++;
+      end
+    return missing;
+  endfunction
+
+  // ==========================================================================
+  // Case player
+  // ==========================================================================
+  bit  play_pause_request = 1'b0;
+  bit  play_paused        = 1'b0;
+  bit  play_stop_request  = 1'b0;
+  bit  play_busy          = 1'b0;
+  bit  play_retime        = 1'b0;
+  real play_rate          = 0.0;
+  int  play_index         = 0;
+  int  line_parity   [32];
+  int  odd_channels       = 0;
+  bit  skip_to_a     [32];
+  bit  watch_first_a [32];
+  logic [27:0] first_a_offered [32];
+  logic [27:0] first_b_offered [32];
+  int  first_offered_count [32];
+  real first_offered_time  [32];
+
+  function automatic void player_clear();
+    /* verilator unroll_disable */
+    foreach (line_parity[c]) begin
+      line_parity[c]         = 0;
+      skip_to_a[c]           = 1'b0;
+      watch_first_a[c]       = 1'b0;
+      first_offered_count[c] = 0;
+    end
+    odd_channels       = 0;
+    play_pause_request = 1'b0;
+    play_stop_request  = 1'b0;
+    first_offer_time   = -1.0;
+    last_offer_time    = -1.0;
+    offered_samples    = 0;
+  endfunction
+
+  function automatic void count_line(input int channel);
+    line_parity[channel] ^= 1;
+    if (line_parity[channel] != 0)
+      odd_channels++;
+    else
+      odd_channels--;
+  endfunction
+
+  task automatic play_stimulus(input int first, input int last);
+    real credit;
+    credit    = 0.0;
+    play_busy = 1'b1;
+    /* verilator unroll_disable */
+    for (int n = first; n < last && !play_stop_request; n++) begin
+      logic [47:0] line;
+      int          channel;
+      line    = stimulus[n];
+      channel = int'(line[36:32]);
+
+      // pauses only where no channel holds half a pair
+      if (play_pause_request && odd_channels == 0) begin
+        drive_idle_cycle();
+        play_paused = 1'b1;
+        wait (!play_pause_request);
+        play_paused = 1'b0;
+        if (play_stop_request)
+          break;
+      end
+
+      if (skip_to_a[channel]) begin
+        skip_to_a[channel] = 1'b0;
+        if (line_parity[channel] != 0) begin
+          count_line(channel);
+          play_index = n + 1;
+          continue;
+        end
+      end
+
+      if (play_retime) begin
+        credit += play_rate;
+        while (credit < 1.0) begin
+          drive_idle_cycle();
+          credit += play_rate;
+        end
+        credit -= 1.0;
+      end else begin
+        repeat (int'(line[47:40])) drive_idle_cycle();
+      end
+      drive_sample(channel, line[29:16], line[13:0]);
+
+      if (watch_first_a[channel]) begin
+        if (first_offered_count[channel] == 0) begin
+          first_a_offered[channel]    = {line[29:16], line[13:0]};
+          first_offered_time[channel] = $realtime;
+        end else if (first_offered_count[channel] == 1)
+          first_b_offered[channel] = {line[29:16], line[13:0]};
+        first_offered_count[channel]++;
+      end
+
+      count_line(channel);
+      play_index = n + 1;
+    end
+    drive_idle_cycle();
+    play_busy = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Common sequences
+  // ==========================================================================
+  task automatic wait_smp_cycles(input int cycles);
+    repeat (cycles) @(posedge clk_smp);
+  endtask
+
+  task automatic wait_ch_cycles(input int cycles);
+    repeat (cycles) @(posedge clk_ch);
+  endtask
+
+  // both resets, released at fixed phases, then the clear pass and the port reopening
+  task automatic full_reset();
+    rst_smp_n = 1'b0;
+    rst_ch_n  = 1'b0;
+    ch_valid  = 1'b0;
+    #10.0;
+    @(posedge clk_ch);
+    #0.3;
+    rst_ch_n = 1'b1;
+    @(posedge clk_smp);
+    #0.4;
+    rst_smp_n = 1'b1;
+    wait_smp_cycles(SMP_REOPEN_CYCLES + 5);
+  endtask
+
+  task automatic pulse_smp_reset(input real width);
+    rst_smp_n = 1'b0;
+    #(width);
+    rst_smp_n = 1'b1;
+  endtask
+
+  // waits until no sample has left for the given number of cycles
+  task automatic drain(input int quiet_cycles, input int limit_cycles);
+    longint last_count;
+    int     quiet;
+    int     spent;
+    quiet      = 0;
+    spent      = 0;
+    last_count = delivered_samples;
+    while (quiet < quiet_cycles && spent < limit_cycles) begin
+      @(posedge clk_smp);
+      spent++;
+      if (delivered_samples != last_count) begin
+        quiet      = 0;
+        last_count = delivered_samples;
+      end else
+        quiet++;
+    end
+    if (quiet < quiet_cycles)
+      fail($sformatf("outputs still running %0d cycles after the last input", limit_cycles));
+  endtask
+
+  task automatic read_channel_status(input int channel, output logic [31:0] value);
+    reg_read(ADDR_CH_STATUS + 8'(channel), value);
+  endtask
+
+  // per-channel count, final registers and error counters after a case
+  task automatic check_case_end(input string label, input bit check_counters);
+    logic [31:0] value;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 32; c++)
+      if (model_taken[c] != expected_total[c])
+        fail($sformatf("%s: channel %0d delivered %0d of the model's %0d samples",
+                       label, c, model_taken[c], expected_total[c]));
+    /* verilator unroll_disable */
+    for (int c = 0; c < 32; c++) begin
+      reg_read(ADDR_CH_STATUS + 8'(c), value);
+      if (value !== final_words[c][63:32])
+        fail($sformatf("%s: CH_STATUS of channel %0d is %08h, model %08h",
+                       label, c, value, final_words[c][63:32]));
+      reg_read(ADDR_CH_FREQ + 8'(c), value);
+      if (value !== final_words[c][31:0])
+        fail($sformatf("%s: CH_FREQ of channel %0d is %08h, model %08h",
+                       label, c, value, final_words[c][31:0]));
+    end
+    if (check_counters) begin
+      reg_read(ADDR_STATUS, value);
+      if (value[0] !== 1'b0)
+        fail($sformatf("%s: STATUS overflow bit set", label));
+      expect_reg(ADDR_LOST, 32'd0, {label, ": LOST"});
+      expect_reg(ADDR_PAIRS, 32'(expected_count / 2), {label, ": PAIRS"});
+    end
+  endtask
+
+  // every channel of the case ends in TRACK with lock, as the model says
+  task automatic check_case_locked(input string label);
+    /* verilator unroll_disable */
+    for (int c = 0; c < 32; c++)
+      if (channel_active[c]) begin
+        logic [31:0] word;
+        word = final_words[c][63:32];
+        if (status_state(word) != STATE_TRACK || word[5] !== 1'b1)
+          fail($sformatf("%s: channel %0d does not end in TRACK with lock in the model (CH_STATUS %08h)",
+                         label, c, word));
+      end
+  endtask
+
+  // plays a loaded case from a clean start and compares it with the model
+  task automatic run_case(input string label, input bit retime, input real rate);
+    full_reset();
+    scoreboard_clear(CHECK_MODEL);
+    player_clear();
+    apply_config();
+    play_retime = retime;
+    play_rate   = rate;
+    play_stimulus(0, stimulus_count);
+    drain(400, 20000);
+    check_case_end(label, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Header slot ownership
+  // ==========================================================================
+  // Two reads of one owner bracket the reads of the others, so a slot seen
+  // twice in one round is owned twice and not handed over in between.
+  task automatic check_slot_owners(input string label, output int capture_count, output int sweep_count);
+    logic [31:0] first_read  [32];
+    logic [31:0] second_read [32];
+    int          order [$];
+    capture_count = 0;
+    sweep_count   = 0;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 32; c++)
+      if (channel_active[c]) begin
+        order.push_back(c);
+        read_channel_status(c, first_read[c]);
+      end
+    /* verilator unroll_disable */
+    foreach (order[n])
+      read_channel_status(order[n], second_read[order[n]]);
+    /* verilator unroll_disable */
+    foreach (order[n]) begin
+      int owner, owner_state;
+      owner       = order[n];
+      owner_state = status_state(first_read[owner]);
+      if (owner_state == STATE_CAPTURE)
+        capture_count++;
+      if (owner_state == STATE_SWEEP)
+        sweep_count++;
+      if ((owner_state == STATE_CAPTURE || owner_state == STATE_SWEEP) &&
+          (status_state(second_read[owner]) == STATE_CAPTURE || status_state(second_read[owner]) == STATE_SWEEP) &&
+          first_read[owner][8:7] == second_read[owner][8:7]) begin
+        /* verilator unroll_disable */
+        foreach (order[m]) begin
+          int other;
+          logic [31:0] seen;
+          other = order[m];
+          if (other == owner)
+            continue;
+          seen = (m > n) ? first_read[other] : second_read[other];
+          if ((status_state(seen) == STATE_CAPTURE || status_state(seen) == STATE_SWEEP) &&
+              seen[8:7] == first_read[owner][8:7])
+            fail($sformatf("%s: header slot %0d owned by channels %0d and %0d at once",
+                           label, first_read[owner][8:7], owner, other));
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+  task automatic run_workload();
+    longint window_start_cycle, window_end_cycle, window_start_samples, window_samples;
+    real    figure;
+    if (!load_case("workload"))
+      return;
+    full_reset();
+    scoreboard_clear(CHECK_MODEL);
+    player_clear();
+    apply_config();
+    play_retime = 1'b0;
+
+    fork
+      play_stimulus(0, stimulus_count);
+      begin
+        wait (first_offer_time >= 0.0);
+        window_start_cycle   = smp_cycle;
+        window_start_samples = delivered_samples;
+        wait (!play_busy);
+        window_end_cycle = smp_cycle;
+        window_samples   = delivered_samples - window_start_samples;
+      end
+    join
+
+    drain(400, 20000);
+    check_case_end("workload", 1'b1);
+    note($sformatf("offered %0d samples over %0d clk_smp cycles (%0.1f per 1000)", offered_samples,
+                   window_end_cycle - window_start_cycle,
+                   1000.0 * offered_samples / (window_end_cycle - window_start_cycle)));
+    figure = 1000.0 * window_samples / (window_end_cycle - window_start_cycle);
+    if (model_mismatches == 0 && error_count == 0)
+      $display("FIGURE samples_per_kcycle %0.1f", figure);
+    else
+      fail("samples lost or wrong, so no throughput figure is given");
+  endtask
+
+  // ==========================================================================
+  // Runs: acquisition and slip
+  // ==========================================================================
+  task automatic run_model_case(input string name, input bit need_lock);
+    if (!load_case(name))
+      return;
+    load_summary_offsets(name);
+    if (need_lock)
+      check_case_locked(name);
+    run_case(name, 1'b0, 0.0);
+    if (need_lock) begin
+      /* verilator unroll_disable */
+      for (int c = 0; c < 32; c++)
+        if (channel_active[c] && last_lock[c] !== 1'b1)
+          fail($sformatf("%s: channel %0d last left without tr_lock", name, c));
+      check_offsets(name);
+    end
+  endtask
+
+  task automatic run_slip();
+    if (!load_case("slip"))
+      return;
+    check_case_locked("slip");
+    run_case("slip", 1'b0, 0.0);
+    /* verilator unroll_disable */
+    for (int c = 0; c < 32; c++)
+      if (channel_active[c] && (lock_drops[c] != 0 || last_lock[c] !== 1'b1))
+        fail($sformatf("slip: tr_lock of channel %0d fell %0d times after it first rose", c, lock_drops[c]));
+  endtask
+
+  // ==========================================================================
+  // Run: orders
+  // ==========================================================================
+  task automatic run_orders();
+    string names [2];
+    names[0] = "order_pairs";
+    names[1] = "order_roundrobin";
+    /* verilator unroll_disable */
+    foreach (names[n]) begin
+      if (!load_case(names[n]))
+        continue;
+      run_case({names[n], " at 1% above nominal"}, 1'b1, NOMINAL_PER_CH_CYCLE * 1.01);
+      run_case({names[n], " at nominal"}, 1'b1, NOMINAL_PER_CH_CYCLE);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: registers
+  // ==========================================================================
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [7:0]  rw_address [3];
+    logic [31:0] rw_mask    [3];
+    logic [31:0] rw_reset   [3];
+    logic [31:0] patterns   [4];
+    longint      pairs_before;
+
+    full_reset();
+    scoreboard_clear(CHECK_IDS);
+
+    // reset values
+    expect_reg(ADDR_ID, ID_VALUE, "ID");
+    expect_reg(ADDR_DETECT, DETECT_RESET, "DETECT reset");
+    expect_reg(ADDR_QUANT, QUANT_RESET, "QUANT reset");
+    expect_reg(ADDR_LOOP, LOOP_RESET, "LOOP reset");
+    expect_reg(ADDR_STATUS, 32'd0, "STATUS reset");
+    expect_reg(ADDR_LOST, 32'd0, "LOST reset");
+    expect_reg(ADDR_PAIRS, 32'd0, "PAIRS reset");
+    /* verilator unroll_disable */
+    for (int c = 0; c < 32; c++) begin
+      expect_reg(ADDR_CH_STATUS + 8'(c), 32'd0, "CH_STATUS reset");
+      expect_reg(ADDR_CH_FREQ + 8'(c), 32'd0, "CH_FREQ reset");
+    end
+
+    // unmapped addresses
+    /* verilator unroll_disable */
+    for (int a = 8'h07; a < 8'h40; a++)
+      expect_reg(8'(a), 32'd0, "unmapped read");
+    /* verilator unroll_disable */
+    for (int a = 8'h80; a <= 8'hFF; a++)
+      expect_reg(8'(a), 32'd0, "unmapped read");
+
+    // read-write fields
+    rw_address[0] = ADDR_DETECT; rw_mask[0] = DETECT_MASK; rw_reset[0] = DETECT_RESET;
+    rw_address[1] = ADDR_QUANT;  rw_mask[1] = QUANT_MASK;  rw_reset[1] = QUANT_RESET;
+    rw_address[2] = ADDR_LOOP;   rw_mask[2] = LOOP_MASK;   rw_reset[2] = LOOP_RESET;
+    patterns[0] = 32'hFFFF_FFFF;
+    patterns[1] = 32'h0000_0000;
+    patterns[2] = 32'hA5A5_A5A5;
+    patterns[3] = 32'h5A5A_5A5A;
+    /* verilator unroll_disable */
+    foreach (patterns[p])
+      foreach (rw_address[r]) begin
+        reg_write_word(rw_address[r], patterns[p] ^ (32'h0101_0101 << r));
+        /* verilator unroll_disable */
+        for (int check = 0; check < 3; check++)
+          expect_reg(rw_address[check], (check <= r) ? ((patterns[p] ^ (32'h0101_0101 << check)) & rw_mask[check])
+                                                     : (p == 0 ? rw_reset[check]
+                                                               : ((patterns[p - 1] ^ (32'h0101_0101 << check)) & rw_mask[check])),
+                     "read-write register");
+      end
+
+    // writes to read-only and unmapped addresses are ignored
+    /* verilator unroll_disable */
+    foreach (rw_address[r])
+      reg_write_word(rw_address[r], rw_reset[r]);
+    reg_write_word(ADDR_ID, 32'hFFFF_FFFF);
+    reg_write_word(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_write_word(ADDR_LOST, 32'hFFFF_FFFF);
+    reg_write_word(ADDR_PAIRS, 32'hFFFF_FFFF);
+    reg_write_word(ADDR_CH_STATUS + 8'd5, 32'hFFFF_FFFF);
+    reg_write_word(ADDR_CH_FREQ + 8'd31, 32'hFFFF_FFFF);
+    reg_write_word(8'h07, 32'hFFFF_FFFF);
+    reg_write_word(8'h3F, 32'hFFFF_FFFF);
+    reg_write_word(8'h81, 32'hFFFF_FFFF);
+    reg_write_word(8'hC2, 32'hFFFF_FFFF);
+    reg_write_word(8'hFF, 32'hFFFF_FFFF);
+    expect_reg(ADDR_ID, ID_VALUE, "ID after write");
+    expect_reg(ADDR_STATUS, 32'd0, "STATUS after write");
+    expect_reg(ADDR_LOST, 32'd0, "LOST after write");
+    expect_reg(ADDR_PAIRS, 32'd0, "PAIRS after write");
+    expect_reg(ADDR_CH_STATUS + 8'd5, 32'd0, "CH_STATUS after write");
+    expect_reg(ADDR_CH_FREQ + 8'd31, 32'd0, "CH_FREQ after write");
+    /* verilator unroll_disable */
+    foreach (rw_address[r])
+      expect_reg(rw_address[r], rw_reset[r], "read-write register after unmapped writes");
+    expect_reg(8'h07, 32'd0, "unmapped after write");
+    expect_reg(8'h81, 32'd0, "unmapped after write");
+    expect_reg(8'hFF, 32'd0, "unmapped after write");
+
+    // slow master: reg_ack and reg_rdata hold while reg_req stays high
+    reg_raise(1'b0, ADDR_ID, 32'h0);
+    reg_wait_ack(value);
+    #50.0;
+    if (reg_ack !== 1'b1 || reg_rdata !== ID_VALUE)
+      fail("reg_ack or reg_rdata did not hold while reg_req stayed high");
+    reg_lower();
+
+    // no acknowledge without a request
+    #100.0;
+    if (reg_ack !== 1'b0)
+      fail("reg_ack high without reg_req");
+
+    // fastest legal master: new address as soon as reg_ack is low, 2 ns before reg_req
+    /* verilator unroll_disable */
+    for (int n = 0; n < 8; n++) begin
+      logic [7:0] address;
+      address = (n % 2 == 0) ? ADDR_ID : ADDR_LOOP;
+      reg_raise(1'b0, address, 32'h0);
+      reg_wait_ack(value);
+      if (value !== ((n % 2 == 0) ? ID_VALUE : LOOP_RESET))
+        fail($sformatf("back-to-back read of %02h returned %08h", address, value));
+      reg_lower();
+    end
+
+    // req raised at every phase of clk_smp
+    /* verilator unroll_disable */
+    for (int step = 0; step < 21; step++) begin
+      @(posedge clk_smp);
+      #(0.05 * step);
+      reg_write = 1'b0;
+      reg_addr  = ADDR_DETECT;
+      #2.0;
+      reg_req           = 1'b1;
+      reg_req_rise_time = $realtime;
+      reg_wait_ack(value);
+      if (value !== DETECT_RESET)
+        fail($sformatf("read at phase step %0d returned %08h", step, value));
+      reg_lower();
+    end
+
+    // per-channel reads and counters while pairs flow
+    fork
+      send_id_burst(1200, 0, 31, NOMINAL_PER_CH_CYCLE * 1.3);
+      begin
+        wait_smp_cycles(200);
+        /* verilator unroll_disable */
+        for (int n = 0; n < 64; n++) begin
+          int channel;
+          channel = (n * 7) % 32;
+          reg_read(ADDR_CH_STATUS + 8'(channel), value);
+          if (value[8:0] !== 9'd0 || value[31:22] !== 10'd0)
+            fail($sformatf("CH_STATUS of channel %0d in search reads %08h", channel, value));
+          reg_read(ADDR_CH_FREQ + 8'(channel), value);
+          if (value !== 32'd0)
+            fail($sformatf("CH_FREQ of channel %0d in search reads %08h", channel, value));
+        end
+      end
+    join
+    drain(200, 5000);
+    pairs_before = delivered_samples / 2;
+    if (undelivered_since(0.0, "registers traffic") != 0)
+      fail("registers: pairs lost under register traffic");
+    expect_reg(ADDR_PAIRS, 32'(pairs_before), "PAIRS after traffic");
+    expect_reg(ADDR_LOST, 32'd0, "LOST after traffic");
+    expect_reg(ADDR_STATUS, 32'd0, "STATUS after traffic");
+
+    // rst_smp_n clears the counters and the read-write registers
+    reg_write_word(ADDR_DETECT, 32'd3);
+    reg_write_word(ADDR_QUANT, 32'd77);
+    reg_write_word(ADDR_LOOP, 32'h0000_0203);
+    @(posedge clk_smp);
+    #0.3;
+    pulse_smp_reset(5.0);
+    wait_smp_cycles(SMP_REOPEN_CYCLES);
+    expect_reg(ADDR_PAIRS, 32'd0, "PAIRS after rst_smp_n");
+    expect_reg(ADDR_DETECT, DETECT_RESET, "DETECT after rst_smp_n");
+    expect_reg(ADDR_QUANT, QUANT_RESET, "QUANT after rst_smp_n");
+    expect_reg(ADDR_LOOP, LOOP_RESET, "LOOP after rst_smp_n");
+  endtask
+
+  // ==========================================================================
+  // Run: reset_sweep
+  // ==========================================================================
+  int sweep_trials = 0;
+
+  // one reset pulse while about 20 pairs wait in the buffer
+  task automatic reset_trial(input bit on_smp, input real phase, input real width);
+    real reopen_time;
+    int  missing;
+    send_id_burst(57, 0, 31, 1.0);
+    if (on_smp) begin
+      @(posedge clk_smp);
+      #(phase);
+      rst_smp_n = 1'b0;
+      #(width);
+      rst_smp_n = 1'b1;
+      reopen_time = $realtime + SMP_REOPEN_CYCLES * smp_period;
+      wait_smp_cycles(SMP_REOPEN_CYCLES + 1);
+    end else begin
+      @(posedge clk_ch);
+      #(phase);
+      rst_ch_n = 1'b0;
+      stale_ch_limit = $realtime + LATENCY_MAX_CYCLES * smp_period;
+      #(width);
+      rst_ch_n = 1'b1;
+      reopen_time = $realtime + CH_REOPEN_CYCLES * ch_period;
+      wait_ch_cycles(CH_REOPEN_CYCLES + 1);
+    end
+    send_id_burst(8, 0, 31, 1.0);
+    drain(80, 2000);
+    missing = undelivered_since(reopen_time, $sformatf("%s reset of %0.2f ns at phase %0.2f ns",
+                                                       on_smp ? "rst_smp_n" : "rst_ch_n", width, phase));
+    sweep_trials++;
+  endtask
+
+  task automatic run_reset_sweep();
+    real widths [$];
+    full_reset();
+    scoreboard_clear(CHECK_IDS);
+
+    // every width at four phases a quarter period apart, and every phase at three widths
+    /* verilator unroll_disable */
+    for (int w = 1; w <= 60; w++)
+      widths.push_back(0.05 * w);
+    /* verilator unroll_disable */
+    foreach (widths[n])
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        reset_trial(1'b1, 0.05 * ((n + 5 * quarter) % 21), widths[n]);
+        reset_trial(1'b0, 0.05 * ((n + 5 * quarter) % 20), widths[n]);
+      end
+    /* verilator unroll_disable */
+    for (int p = 0; p < 21; p++) begin
+      reset_trial(1'b1, 0.05 * p, 0.05);
+      reset_trial(1'b1, 0.05 * p, 1.0);
+      reset_trial(1'b1, 0.05 * p, 3.0);
+    end
+    /* verilator unroll_disable */
+    for (int p = 0; p < 20; p++) begin
+      reset_trial(1'b0, 0.05 * p, 0.05);
+      reset_trial(1'b0, 0.05 * p, 1.0);
+      reset_trial(1'b0, 0.05 * p, 3.0);
+    end
+    note($sformatf("reset_sweep: %0d trials, %0d samples offered", sweep_trials, next_id));
+  endtask
+
+  // ==========================================================================
+  // Run: reset_smp
+  // ==========================================================================
+  // releases rst_smp_n at a fixed phase, so that every trial sees the same slot grid
+  task automatic smp_reset_at(input real fall_time, input real hold);
+    if (fall_time > $realtime)
+      #(fall_time - $realtime);
+    rst_smp_n = 1'b0;
+    #(hold);
+    @(posedge clk_smp);
+    #0.25;
+    rst_smp_n = 1'b1;
+    #0.001;
+  endtask
+
+  // reg_req held across a reset is served once, after the clear pass
+  task automatic expect_held_access(input string label, input logic [31:0] written);
+    logic [31:0] value;
+    int          rises_before;
+    real         release_time;
+    rises_before = reg_ack_rises;
+    release_time = smp_reset_rise;
+    while (reg_ack !== 1'b1 && $realtime - release_time < (CLEAR_PASS_CYCLES + 40) * smp_period)
+      @(posedge clk_smp or posedge reg_ack);
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("%s: reg_req held across rst_smp_n was not served after the clear pass", label));
+      reg_req = 1'b0;
+      return;
+    end
+    if (reg_ack_rise_time - release_time > (CLEAR_PASS_CYCLES + 2 + ACCESS_MAX_CYCLES + 2) * smp_period)
+      fail($sformatf("%s: held access acknowledged %0.1f cycles after release", label,
+                     (reg_ack_rise_time - release_time) / smp_period));
+    #5.0;
+    if (reg_ack_rises - rises_before != 1)
+      fail($sformatf("%s: held access acknowledged %0d times", label, reg_ack_rises - rises_before));
+    reg_lower();
+    reg_read(ADDR_DETECT, value);
+    if (value !== written)
+      fail($sformatf("%s: DETECT reads %08h after the held write of %08h", label, value, written));
+  endtask
+
+  task automatic run_reset_smp_handshake();
+    logic [31:0] value;
+    real         latency;
+    real         raise_time;
+
+    // calibrate the access time with a fixed slot grid
+    smp_reset_at($realtime, 5.0);
+    wait_smp_cycles(CLEAR_PASS_CYCLES + 40);
+    @(posedge clk_smp);
+    #0.3;
+    reg_raise(1'b1, ADDR_DETECT, 32'd17);
+    reg_wait_ack(value);
+    latency = reg_ack_rise_time - reg_req_rise_time;
+    reg_lower();
+    note($sformatf("register write acknowledged %0.3f ns after reg_req", latency));
+
+    // rst_smp_n in 50 ps steps across the cycle in which reg_ack rises
+    /* verilator unroll_disable */
+    for (int step = 0; step < 42; step++) begin
+      logic [31:0] written;
+      written = 32'(step % 30 + 1);
+      smp_reset_at($realtime, 5.0);
+      wait_smp_cycles(CLEAR_PASS_CYCLES + 40);
+      @(posedge clk_smp);
+      #0.3;
+      reg_raise(1'b1, ADDR_DETECT, written);
+      raise_time = reg_req_rise_time;
+      smp_reset_at(raise_time + latency - smp_period + 0.05 * step, 3.0);
+      expect_held_access($sformatf("reset step %0d", step), written);
+    end
+
+    // request raised while rst_smp_n is low
+    rst_smp_n = 1'b0;
+    #4.0;
+    reg_raise(1'b1, ADDR_DETECT, 32'd21);
+    #4.0;
+    @(posedge clk_smp);
+    #0.25;
+    rst_smp_n = 1'b1;
+    #0.001;
+    expect_held_access("request raised in reset", 32'd21);
+
+    // request raised during the clear pass
+    smp_reset_at($realtime, 3.0);
+    wait_smp_cycles(100);
+    reg_raise(1'b1, ADDR_DETECT, 32'd22);
+    expect_held_access("request raised in the clear pass", 32'd22);
+  endtask
+
+  // rst_smp_n with clk_smp stopped while reg_ack and tr_valid are high
+  task automatic run_reset_smp_stopped_clock();
+    logic [31:0] value;
+    int          attempts;
+    scoreboard_clear(CHECK_IDS);
+    fork
+      send_id_burst(120, 0, 31, 1.0);
+      begin
+        wait_smp_cycles(60);
+        reg_raise(1'b0, ADDR_ID, 32'h0);
+        reg_wait_ack(value);
+      end
+    join
+    attempts = 0;
+    do begin
+      smp_stop = 1'b1;
+      wait (smp_parked);
+      #0.1;
+      if (tr_valid !== 1'b1) begin
+        smp_stop = 1'b0;
+        wait (!smp_parked);
+        @(posedge clk_smp);
+      end
+      attempts++;
+    end while (tr_valid !== 1'b1 && attempts < 10);
+    if (tr_valid !== 1'b1 || reg_ack !== 1'b1)
+      fail("could not stop clk_smp with tr_valid and reg_ack high");
+    if (debug_trace)
+      note("clk_smp stopped with reg_ack and tr_valid high, rst_smp_n falls");
+    rst_smp_n = 1'b0;
+    #0.002;
+    if (reg_ack !== 1'b0 || tr_valid !== 1'b0)
+      fail("reg_ack or tr_valid stayed high at rst_smp_n with clk_smp stopped");
+    #20.0;
+    smp_stop = 1'b0;
+    #10.0;
+    @(posedge clk_smp);
+    #0.25;
+    rst_smp_n = 1'b1;
+    #0.001;
+
+    // the read held across the reset is served again
+    while (reg_ack !== 1'b1 && $realtime - smp_reset_rise < (CLEAR_PASS_CYCLES + 40) * smp_period)
+      @(posedge clk_smp or posedge reg_ack);
+    #0.01;
+    if (debug_trace)
+      note("held read after the stopped-clock reset acknowledged");
+    if (reg_ack !== 1'b1)
+      fail("read held across rst_smp_n with clk_smp stopped was not served");
+    else if (reg_rdata !== ID_VALUE)
+      fail($sformatf("read held across the reset returned %08h", reg_rdata));
+    reg_lower();
+    wait_smp_cycles(SMP_REOPEN_CYCLES);
+    send_id_burst(40, 0, 31, NOMINAL_PER_CH_CYCLE);
+    drain(100, 3000);
+    void'(undelivered_since(smp_reset_rise + SMP_REOPEN_CYCLES * smp_period, "after stopped-clock reset"));
+  endtask
+
+  // rst_smp_n during a capture and during a sweep, then a clean replay of the case
+  task automatic run_reset_smp_traffic(input string name);
+    int captures, sweeps;
+    bit hit_capture, hit_sweep;
+    if (!load_case(name))
+      return;
+    hit_capture = 1'b0;
+    hit_sweep   = 1'b0;
+    full_reset();
+
+    /* verilator unroll_disable */
+    for (int round = 0; round < 3; round++) begin
+      scoreboard_clear(CHECK_MODEL);
+      player_clear();
+      apply_config();
+      play_retime = 1'b0;
+      fork
+        play_stimulus(0, stimulus_count);
+        begin
+          bit done;
+          done = 1'b0;
+          while (!done && play_busy) begin
+            wait_smp_cycles(1500);
+            check_slot_owners(name, captures, sweeps);
+            if (round == 0 && captures > 0)
+              done = 1'b1;
+            if (round == 1 && sweeps > 0)
+              done = 1'b1;
+          end
+          if (done) begin
+            play_pause_request = 1'b1;
+            wait (play_paused);
+            if (round == 0)
+              note($sformatf("rst_smp_n during a capture (%0d captures, %0d sweeps)", captures, sweeps));
+            else
+              note($sformatf("rst_smp_n during a sweep (%0d captures, %0d sweeps)", captures, sweeps));
+            if (round == 0) hit_capture = 1'b1;
+            if (round == 1) hit_sweep   = 1'b1;
+            /* verilator unroll_disable */
+            foreach (channel_check[c]) channel_check[c] = CHECK_COUNT;
+            #0.6;
+            smp_reset_at($realtime, 4.0);
+            wait_smp_cycles(CLEAR_PASS_CYCLES + 5);
+            expect_reg(ADDR_STATUS, 32'd0, "STATUS after the clear pass");
+            /* verilator unroll_disable */
+            for (int c = 0; c < 32; c++)
+              if (channel_active[c])
+                expect_reg(ADDR_CH_STATUS + 8'(c), 32'd0, "CH_STATUS after the clear pass");
+            wait_smp_cycles(SMP_REOPEN_CYCLES - CLEAR_PASS_CYCLES);
+            play_stop_request  = 1'b1;
+            play_pause_request = 1'b0;
+          end
+        end
+      join
+      if (round < 2 && !(round == 0 ? hit_capture : hit_sweep)) begin
+        fail($sformatf("%s: the case never showed a %s to reset in", name, round == 0 ? "capture" : "sweep"));
+        return;
+      end
+      if (round == 2) begin
+        drain(400, 20000);
+        check_case_end({name, " replayed after rst_smp_n"}, 1'b1);
+      end
+    end
+  endtask
+
+  task automatic run_reset_smp();
+    full_reset();
+    scoreboard_clear(CHECK_IDS);
+    run_reset_smp_handshake();
+    run_reset_smp_stopped_clock();
+    run_reset_smp_traffic("acq420");
+  endtask
+
+  // ==========================================================================
+  // Staggered channels
+  // ==========================================================================
+  // The first two channels of the case run alone for lead_pairs pairs each,
+  // then all channels alternate pair by pair, so that the late channels
+  // capture while the early ones are locked. Order within a channel is kept.
+  function automatic bit stagger_stimulus(input int lead_pairs);
+    logic [47:0] lead [$];
+    logic [47:0] rest [$];
+    int          leaders [$];
+    int          taken;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 32 && leaders.size() < 2; c++)
+      if (channel_active[c])
+        leaders.push_back(c);
+    /* verilator unroll_disable */
+    for (int n = 0; n + 1 < stimulus_count; n += 2) begin
+      if (stimulus[n][36:32] != stimulus[n + 1][36:32]) begin
+        fail("reset_ch: stimulus lines do not come in pairs of one channel");
+        return 1'b0;
+      end
+      if (int'(stimulus[n][36:32]) == leaders[0] || int'(stimulus[n][36:32]) == leaders[1]) begin
+        lead.push_back(stimulus[n]);
+        lead.push_back(stimulus[n + 1]);
+      end else begin
+        rest.push_back(stimulus[n]);
+        rest.push_back(stimulus[n + 1]);
+      end
+    end
+    taken = 0;
+    /* verilator unroll_disable */
+    for (int n = 0; n < 2 * 2 * lead_pairs && lead.size() > 0; n++)
+      stimulus[taken++] = lead.pop_front();
+    while (lead.size() > 0 || rest.size() > 0) begin
+      if (lead.size() > 0) begin
+        stimulus[taken++] = lead.pop_front();
+        stimulus[taken++] = lead.pop_front();
+      end
+      if (rest.size() > 0) begin
+        stimulus[taken++] = rest.pop_front();
+        stimulus[taken++] = rest.pop_front();
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Run: reset_ch
+  // ==========================================================================
+  task automatic run_reset_ch();
+    string       name;
+    int          captures, sweeps, locked_count;
+    bit          hit;
+    logic [31:0] word;
+    real         reset_fall, reset_rise, reopen_time;
+    name = "acq945";
+    if (!load_case(name))
+      return;
+    if (!stagger_stimulus(5200))
+      return;
+    full_reset();
+    scoreboard_clear(CHECK_MODEL);
+    player_clear();
+    apply_config();
+    play_retime = 1'b1;
+    play_rate   = 0.6;
+    hit = 1'b0;
+
+    fork
+      play_stimulus(0, stimulus_count);
+      begin
+        // wait for a capture while another channel is locked
+        while (!hit && play_busy) begin
+          wait_smp_cycles(1500);
+          check_slot_owners(name, captures, sweeps);
+          locked_count = 0;
+          captures     = 0;
+          /* verilator unroll_disable */
+          for (int c = 0; c < 32; c++)
+            if (channel_active[c]) begin
+              read_channel_status(c, word);
+              if (debug_trace)
+                note($sformatf("  channel %0d CH_STATUS %08h, %0d samples out", c, word, out_count[c]));
+              if (status_state(word) == STATE_CAPTURE) begin
+                captures++;
+                if (word[4:3] != 2'b10)
+                  note($sformatf("channel %0d captures with mode %0b, not PN945", c, word[4:3]));
+              end
+              if (status_state(word) == STATE_TRACK && word[5])
+                locked_count++;
+            end
+          hit = (captures > 0 && locked_count > 0);
+          if (debug_trace)
+            note($sformatf("reset_ch poll: %0d PN945 captures, %0d locked", captures, locked_count));
+        end
+        if (hit) begin
+          note($sformatf("rst_ch_n for 1 us with %0d captures and %0d locked channels",
+                         captures, locked_count));
+          /* verilator unroll_disable */
+          foreach (channel_check[c]) channel_check[c] = CHECK_COUNT;
+          @(posedge clk_ch);
+          #0.43;
+          reset_fall = $realtime;
+          rst_ch_n   = 1'b0;
+          stale_ch_limit = $realtime + LATENCY_MAX_CYCLES * smp_period;
+          quiet_from     = $realtime + LATENCY_MAX_CYCLES * smp_period;
+          quiet_until    = 1.0e18;
+
+          // traffic goes on into the closed port, and stops at a pair boundary just before release
+          #970.0;
+          play_pause_request = 1'b1;
+          wait (play_paused);
+          if (reset_fall + 1000.0 > $realtime)
+            #(reset_fall + 1000.0 - $realtime);
+          rst_ch_n   = 1'b1;
+          reset_rise = $realtime;
+          /* verilator unroll_disable */
+          foreach (first_pair_seen[c]) first_pair_seen[c] = 1'b0;
+          reopen_time = reset_rise + CH_REOPEN_CYCLES * ch_period;
+          #(reopen_time - $realtime);
+          quiet_until = $realtime;
+          /* verilator unroll_disable */
+          foreach (skip_to_a[c]) begin
+            skip_to_a[c]     = 1'b1;
+            watch_first_a[c] = 1'b1;
+          end
+          play_pause_request = 1'b0;
+
+          // first pair of every channel after the reset
+          /* verilator unroll_disable */
+          for (int c = 0; c < 32; c++)
+            if (channel_active[c]) begin
+              real limit;
+              limit = $realtime + 200000.0;
+              while (!first_pair_seen[c] && $realtime < limit && (play_busy || first_offered_count[c] > 0))
+                @(posedge clk_smp);
+              if (!first_pair_seen[c]) begin
+                fail($sformatf("channel %0d delivered nothing after rst_ch_n", c));
+                continue;
+              end
+              read_channel_status(c, word);
+              if (status_state(word) != STATE_SEARCH || word[5] !== 1'b0)
+                fail($sformatf("channel %0d not back in SEARCH after its first pair (CH_STATUS %08h)", c, word));
+              if (first_pair_flags[c] !== 4'b0000)
+                fail($sformatf("channel %0d: first pair after rst_ch_n left with mode %0b lock %0b frame start %0b",
+                               c, first_pair_flags[c][3:2], first_pair_flags[c][1], first_pair_flags[c][0]));
+              if (first_pair_a[c] !== {16'(derotate_zero(int'($signed(first_a_offered[c][27:14])))),
+                                       16'(derotate_zero(int'($signed(first_a_offered[c][13:0]))))} ||
+                  first_pair_b[c] !== {16'(derotate_zero(int'($signed(first_b_offered[c][27:14])))),
+                                       16'(derotate_zero(int'($signed(first_b_offered[c][13:0]))))})
+                fail($sformatf("channel %0d: first pair after rst_ch_n is not the first offered sample a with its b in search",
+                               c));
+            end
+          play_stop_request = 1'b1;
+        end
+      end
+    join
+    quiet_from  = 1.0e18;
+    quiet_until = -1.0;
+    if (!hit) begin
+      fail($sformatf("%s never showed a capture while another channel was locked", name));
+      return;
+    end
+    drain(200, 5000);
+  endtask
+
+  // ==========================================================================
+  // Run: overflow
+  // ==========================================================================
+  // quantizes to +1 +j, so PN420 is found after about 452 symbols
+  task automatic send_constant_pairs(input int pairs, input int first_channel, input int last_channel,
+                                     input real rate);
+    real credit;
+    int  channel;
+    credit  = 0.0;
+    channel = first_channel;
+    /* verilator unroll_disable */
+    for (int n = 0; n < 2 * pairs; n++) begin
+      credit += rate;
+      while (credit < 1.0) begin
+        drive_idle_cycle();
+        credit += rate;
+      end
+      credit -= 1.0;
+      drive_sample(channel, 14'sd1500 + 14'(n % 64), 14'sd1500 + 14'(n % 32));
+      if (n % 2 == 1)
+        channel = (channel == last_channel) ? first_channel : channel + 1;
+    end
+    drive_idle_cycle();
+  endtask
+
+  // I = Q = 1100 + 1000 * tag, which any derotation leaves readable in the magnitude
+  task automatic send_tagged_pair(input int channel, input int tag);
+    drive_sample(channel, 14'(1100 + 1000 * tag), 14'(1100 + 1000 * tag));
+    drive_sample(channel, 14'(1100 + 1000 * tag), 14'(1100 + 1000 * tag));
+  endtask
+
+  task automatic run_overflow();
+    logic [31:0] word, status_word, lost_before, pairs_before;
+    int          slot_of [4];
+    int          captures;
+    real         last_pair_time;
+    int          constant_sent [4];
+    int          lost_expected;
+    real         burst_start;
+
+    full_reset();
+    scoreboard_clear(CHECK_IDS);
+    /* verilator unroll_disable */
+    for (int c = 0; c < 4; c++)
+      channel_check[c] = CHECK_COUNT;
+    /* verilator unroll_disable */
+    foreach (constant_sent[c]) constant_sent[c] = 0;
+
+    // four channels into CAPTURE
+    captures = 0;
+    /* verilator unroll_disable */
+    for (int block = 0; block < 40 && captures < 4; block++) begin
+      send_constant_pairs(1000, 0, 3, 0.62);
+      /* verilator unroll_disable */
+      foreach (constant_sent[c]) constant_sent[c] += 250;
+      if (block >= 14) begin
+        captures = 0;
+        /* verilator unroll_disable */
+        for (int c = 0; c < 4; c++) begin
+          read_channel_status(c, word);
+          if (status_state(word) == STATE_CAPTURE)
+            captures++;
+        end
+      end
+    end
+    if (captures < 4) begin
+      fail("overflow: four channels with a steady input did not all reach CAPTURE");
+      return;
+    end
+    expect_reg(ADDR_STATUS, 32'h0000_00F0, "STATUS with four slots busy");
+    /* verilator unroll_disable */
+    for (int c = 0; c < 4; c++) begin
+      read_channel_status(c, word);
+      slot_of[c] = int'(word[8:7]);
+      /* verilator unroll_disable */
+      for (int other = 0; other < c; other++)
+        if (slot_of[other] == slot_of[c])
+          fail($sformatf("channels %0d and %0d both own header slot %0d", other, c, slot_of[c]));
+    end
+
+    // channel 0 stops during its capture
+    send_constant_pairs(3, 1, 3, 0.62);
+    /* verilator unroll_disable */
+    foreach (constant_sent[c]) if (c > 0) constant_sent[c] += 1;
+    drain(40, 1000);
+    last_pair_time = last_out_time[0];
+    fork
+      send_constant_pairs(1200, 1, 3, 0.62);
+      begin
+        bit freed;
+        real freed_time;
+        freed = 1'b0;
+        while (!freed && $realtime - last_pair_time < (WATCHDOG_CYCLES + 300) * smp_period) begin
+          reg_read(ADDR_STATUS, status_word);
+          if (status_word[4 + slot_of[0]] == 1'b0) begin
+            freed      = 1'b1;
+            freed_time = $realtime;
+          end
+        end
+        if (!freed)
+          fail("overflow: the slot of a channel that stopped sending was not freed");
+        else if (freed_time - last_pair_time < (WATCHDOG_CYCLES - 40) * smp_period ||
+                 freed_time - last_pair_time > (WATCHDOG_CYCLES + 100) * smp_period)
+          fail($sformatf("overflow: slot of the stopped channel freed %0.0f cycles after its last pair",
+                         (freed_time - last_pair_time) / smp_period));
+        else
+          note($sformatf("slot of the stopped channel freed %0.0f cycles after its last output",
+                         (freed_time - last_pair_time) / smp_period));
+      end
+    join
+    /* verilator unroll_disable */
+    foreach (constant_sent[c]) if (c > 0) constant_sent[c] += 400;
+    drain(40, 2000);
+
+    // the stopped channel returns to search at its next pair
+    send_constant_pairs(1, 0, 0, 0.5);
+    constant_sent[0] += 1;
+    drain(40, 1000);
+    read_channel_status(0, word);
+    if (status_state(word) != STATE_SEARCH)
+      fail($sformatf("overflow: channel 0 not in SEARCH after the watchdog freed its slot (CH_STATUS %08h)", word));
+    if (last_mode[0] !== 2'b00)
+      fail("overflow: channel 0's pair after the watchdog left with a header mode");
+
+    // burst beyond the buffer, with six tagged pairs of channel 1 deep in it
+    read_channel_status(1, word);
+    note($sformatf("channel 1 before the burst: CH_STATUS %08h", word));
+    if (status_state(word) == STATE_SEARCH)
+      fail("overflow: channel 1 fell back to search before the burst");
+    reg_read(ADDR_LOST, lost_before);
+    tag_channel = 1;
+    tag_seen.delete();
+    tag_mode.delete();
+    burst_start = $realtime;
+    send_id_burst(220, 4, 31, 1.0);
+    /* verilator unroll_disable */
+    for (int tag = 1; tag <= 6; tag++) begin
+      send_tagged_pair(1, tag);
+      send_id_burst(9, 4, 31, 1.0);
+    end
+    send_id_burst(60, 4, 31, 1.0);
+    drain(60, 3000);
+    reg_read(ADDR_STATUS, word);
+    if (word[0] !== 1'b1)
+      fail("overflow: STATUS[0] not set after the burst");
+
+    // pairs carrying the lost bit
+    send_id_burst(28, 4, 31, 0.5);
+    send_tagged_pair(1, 7);
+    drain(60, 2000);
+    lost_expected = 0;
+    begin
+      bit delivered_tag [8];
+      bit dropped;
+      int first_after_drop;
+      /* verilator unroll_disable */
+      foreach (delivered_tag[t]) delivered_tag[t] = 1'b0;
+      /* verilator unroll_disable */
+      foreach (tag_seen[n])
+        if (tag_seen[n] >= 1 && tag_seen[n] <= 7)
+          delivered_tag[tag_seen[n]] = 1'b1;
+      dropped          = 1'b0;
+      first_after_drop = 0;
+      /* verilator unroll_disable */
+      for (int t = 1; t <= 7; t++) begin
+        if (!delivered_tag[t])
+          dropped = 1'b1;
+        else if (dropped) begin
+          lost_expected++;
+          dropped = 1'b0;
+          if (first_after_drop == 0)
+            first_after_drop = t;
+        end
+      end
+      if (!delivered_tag[7])
+        fail("overflow: channel 1's pair after the burst was not delivered");
+      if (first_after_drop == 0)
+        fail("overflow: none of channel 1's six pairs in the burst was dropped");
+      note($sformatf("channel 1 tagged pairs delivered: %0b%0b%0b%0b%0b%0b%0b (tags 1 to 7)",
+                     delivered_tag[1], delivered_tag[2], delivered_tag[3], delivered_tag[4],
+                     delivered_tag[5], delivered_tag[6], delivered_tag[7]));
+      /* verilator unroll_disable */
+      foreach (tag_seen[n])
+        if (tag_seen[n] >= 1 && tag_seen[n] <= 7) begin
+          if (tag_seen[n] < first_after_drop && tag_mode[n] !== 2'b01)
+            fail($sformatf("overflow: channel 1's tagged pair %0d before any drop left with mode %0b",
+                           tag_seen[n], tag_mode[n]));
+          if (first_after_drop != 0 && tag_seen[n] >= first_after_drop && tag_mode[n] !== 2'b00)
+            fail($sformatf("overflow: channel 1's pair %0d after a dropped pair left with mode %0b, not in search",
+                           tag_seen[n], tag_mode[n]));
+        end
+    end
+    tag_channel = -1;
+    /* verilator unroll_disable */
+    for (int c = 4; c < 32; c++) begin
+      bit dropped;
+      dropped = 1'b0;
+      /* verilator unroll_disable */
+      for (int id = 0; id < next_id; id++)
+        if (id_channel[id] == c && !id_second[id] && id_time[id] >= burst_start) begin
+          if (!id_delivered[id])
+            dropped = 1'b1;
+          else if (dropped) begin
+            lost_expected++;
+            dropped = 1'b0;
+          end
+        end
+    end
+    expect_reg(ADDR_LOST, lost_before + 32'(lost_expected), "LOST after the burst");
+    read_channel_status(1, word);
+    if (status_state(word) != STATE_SEARCH)
+      fail($sformatf("overflow: channel 1 not back in SEARCH after its lost pair (CH_STATUS %08h)", word));
+    reg_read(ADDR_STATUS, word);
+    if (word[4 + slot_of[1]] !== 1'b0)
+      fail($sformatf("overflow: slot %0d of channel 1 still busy after it returned to search", slot_of[1]));
+
+    // rst_ch_n clears the overflow bit, not the counters
+    reg_read(ADDR_LOST, lost_before);
+    reg_read(ADDR_PAIRS, pairs_before);
+    @(posedge clk_ch);
+    #0.6;
+    rst_ch_n = 1'b0;
+    stale_ch_limit = $realtime + LATENCY_MAX_CYCLES * smp_period;
+    #5.0;
+    rst_ch_n = 1'b1;
+    wait_ch_cycles(CH_REOPEN_CYCLES + 2);
+    reg_read(ADDR_STATUS, word);
+    if (word[0] !== 1'b0)
+      fail("overflow: STATUS[0] not cleared by rst_ch_n");
+    expect_reg(ADDR_LOST, lost_before, "LOST after rst_ch_n");
+    expect_reg(ADDR_PAIRS, pairs_before, "PAIRS after rst_ch_n");
+
+    // remaining constant channels return to search after rst_ch_n
+    send_constant_pairs(2, 2, 3, 0.5);
+    drain(40, 1000);
+    /* verilator unroll_disable */
+    for (int c = 2; c < 4; c++) begin
+      read_channel_status(c, word);
+      if (status_state(word) != STATE_SEARCH)
+        fail($sformatf("overflow: channel %0d not in SEARCH after rst_ch_n (CH_STATUS %08h)", c, word));
+      if (last_mode[c] !== 2'b00)
+        fail($sformatf("overflow: channel %0d's first pair after rst_ch_n left with a header mode", c));
+    end
+    expect_reg(ADDR_STATUS, 32'd0, "STATUS with all channels in search");
+
+    // fifth channel waiting for a header slot
+    if (file_exists("tests/cases/contention/stimulus.hex")) begin
+      if (load_case("contention"))
+        run_case("contention", 1'b0, 0.0);
+    end else
+      fail("overflow: case contention is missing");
+  endtask
+
+  // ==========================================================================
+  // Run: clock_controllers
+  // ==========================================================================
+  int  window_channel = 0;
+  int  window_index   = -1;
+  bit  stream_on      = 1'b0;
+  int  window_first_id [64];
+  int  window_last_id  [64];
+
+  // one new sample per clk_ch cycle, whatever the mode
+  task automatic drive_stream();
+    while (stream_on) begin
+      int id;
+      @(posedge clk_ch);
+      #0.2;
+      id = new_id(window_channel, 1'b0, 1'b1);
+      id_window[id] = scan_en ? -1 : window_index;
+      ch_valid = 1'b1;
+      ch_chan  = 5'(window_channel);
+      ch_i     = 14'(id_i(id));
+      ch_q     = 14'(id_q(id));
+    end
+    @(posedge clk_ch);
+    #0.2;
+    ch_valid = 1'b0;
+  endtask
+
+  // switches with both fast clocks low, so no clock sees an extra edge
+  task automatic set_test_pins(input bit test, input bit shift);
+    do begin
+      @(negedge clk_smp);
+      #0.02;
+    end while (clk_ch !== 1'b0);
+    test_mode = test;
+    scan_en   = shift;
+  endtask
+
+  task automatic run_clock_controllers();
+    int  windows;
+    int  samples_in_windows;
+    int  two_pulse_windows;
+    int  window_pairs [64];
+    real window_start;
+    longint samples_before;
+
+    full_reset();
+    scoreboard_clear(CHECK_IDS);
+    windows = 30;
+
+    // queue pairs, then freeze both domains in shift with scan_clk low
+    send_id_burst(100, 0, 31, 1.0);
+    set_test_pins(1'b1, 1'b1);
+    sampling_by_clock  = 1'b0;
+    sampling_by_change = 1'b1;
+    change_times.delete();
+    change_logging = 1'b1;
+    window_channel = 31;
+    stream_on      = 1'b1;
+    fork
+      drive_stream();
+    join_none
+    #60.0;
+    if (change_times.size() != 0)
+      fail($sformatf("shift with scan_clk low: outputs changed %0d times", change_times.size()));
+
+    // capture windows, each channel used by two windows in a row
+    samples_before    = delivered_samples;
+    two_pulse_windows = 0;
+    /* verilator unroll_disable */
+    for (int m = 0; m < windows; m++) begin
+      window_channel = (m / 2) % 32;
+      #(1.0 + 0.037 * m);
+      change_times.delete();
+      window_index = m;
+      scan_en      = 1'b0;
+      window_start = $realtime;
+      #16.0;
+      scan_en      = 1'b1;
+      window_index = -1;
+      #4.0;
+      /* verilator unroll_disable */
+      foreach (change_times[n])
+        if (change_times[n] != smp_rise_time && change_times[n] < window_start)
+          fail($sformatf("window %0d: output changed before scan_en fell", m));
+      if (change_times.size() > 2)
+        fail($sformatf("window %0d: outputs changed at %0d instants, more than two pulses", m, change_times.size()));
+      if (change_times.size() == 2) begin
+        if (change_times[1] - change_times[0] < smp_period - 0.002 ||
+            change_times[1] - change_times[0] > smp_period + 0.002)
+          fail($sformatf("window %0d: pulses %0.3f ns apart, not one clk_smp period", m,
+                         change_times[1] - change_times[0]));
+        else
+          two_pulse_windows++;
+      end
+    end
+    samples_in_windows = int'(delivered_samples - samples_before);
+    if (samples_in_windows < (4 * windows) / 3 - 2 || samples_in_windows > (4 * windows) / 3 + 2)
+      fail($sformatf("%0d capture windows delivered %0d samples, expected %0d for two pulses each",
+                     windows, samples_in_windows, (4 * windows) / 3));
+    if (two_pulse_windows < windows / 4)
+      fail($sformatf("only %0d windows showed two output changes one period apart", two_pulse_windows));
+    note($sformatf("capture: %0d samples in %0d windows, %0d windows with two changes %0.4f ns apart",
+                   samples_in_windows, windows, two_pulse_windows, smp_period));
+
+    // back to func, drain and check what each window captured
+    window_channel = 31;
+    #30.0;
+    stream_on = 1'b0;
+    #3.0;
+    change_logging = 1'b0;
+    set_test_pins(1'b0, 1'b0);
+    sampling_by_change = 1'b0;
+    sampling_by_clock  = 1'b1;
+    drain(100, 3000);
+    void'(undelivered_since(0.0, "pairs queued before the capture windows"));
+    /* verilator unroll_disable */
+    foreach (window_pairs[m]) window_pairs[m] = 0;
+    /* verilator unroll_disable */
+    for (int id = 0; id < next_id; id++)
+      if (id_free[id] && id_delivered[id]) begin
+        if (id_window[id] < 0)
+          fail($sformatf("sample %0d driven while scan_en was high was captured", id));
+        else if (id + 1 < next_id && id_delivered[id + 1] && id_window[id + 1] == id_window[id] &&
+                 id_channel[id] == id_channel[id + 1]) begin
+          window_pairs[id_window[id]]++;
+          id++;
+        end
+      end
+    /* verilator unroll_disable */
+    for (int m = 0; m < windows; m++)
+      if (window_pairs[m] != 1)
+        fail($sformatf("capture window %0d gave %0d pairs of consecutive clk_ch cycles, expected one",
+                       m, window_pairs[m]));
+
+    // shift selects scan_clk: outputs move only on scan_clk edges
+    send_id_burst(60, 0, 31, 1.0);
+    set_test_pins(1'b1, 1'b1);
+    sampling_by_clock = 1'b0;
+    change_times.delete();
+    change_logging = 1'b1;
+    begin
+      real scan_edges [$];
+      int  unmatched;
+      /* verilator unroll_disable */
+      for (int n = 0; n < 12; n++) begin
+        #5.0;
+        scan_clk = 1'b1;
+        scan_edges.push_back($realtime);
+        #5.0;
+        scan_clk = 1'b0;
+      end
+      #5.0;
+      change_logging = 1'b0;
+      unmatched = 0;
+      /* verilator unroll_disable */
+      foreach (change_times[n]) begin
+        bit on_edge;
+        on_edge = 1'b0;
+        /* verilator unroll_disable */
+        foreach (scan_edges[e])
+          if (change_times[n] == scan_edges[e])
+            on_edge = 1'b1;
+        if (!on_edge)
+          unmatched++;
+      end
+      if (unmatched != 0)
+        fail($sformatf("shift: %0d output changes away from scan_clk edges", unmatched));
+      if (change_times.size() == 0)
+        fail("shift: outputs never moved with scan_clk pulses");
+      note($sformatf("shift: %0d output changes, all on scan_clk rising edges", change_times.size()));
+    end
+
+    // the scan pulses scrambled the state, start again
+    set_test_pins(1'b0, 1'b0);
+    rst_smp_n = 1'b0;
+    rst_ch_n  = 1'b0;
+    scoreboard_clear(CHECK_NONE);
+    full_reset();
+    sampling_by_clock = 1'b1;
+    expect_reg(ADDR_ID, ID_VALUE, "ID after the scan test");
+  endtask
+
+  // ==========================================================================
+  // Test selection
+  // ==========================================================================
+  task automatic run_selected();
+    case (test_name)
+      "workload":          run_workload();
+      "acq945":            run_model_case("acq945", 1'b1);
+      "acq420":            run_model_case("acq420", 1'b1);
+      "orders":            run_orders();
+      "reset_smp":         run_reset_smp();
+      "reset_ch":          run_reset_ch();
+      "reset_sweep":       run_reset_sweep();
+      "registers":         run_registers();
+      "overflow":          run_overflow();
+      "clock_controllers": run_clock_controllers();
+      "slip":              run_slip();
+      default:             fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  function automatic real watchdog_ns();
+    case (test_name)
+      "registers":         return 60000.0;
+      "clock_controllers": return 20000.0;
+      "reset_sweep":       return 400000.0;
+      default:             return 3000000.0;
+    endcase
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    debug_trace = $test$plusargs("trace");
+    void'($value$plusargs("max_fail=%d", print_limit));
+    void'($urandom(seed));
+    scoreboard_clear(CHECK_NONE);
+    player_clear();
+    #1.0;
+    checks_on = 1'b1;
+    run_selected();
+    end_run();
+  end
+
+  initial begin
+    #2.0;
+    #(watchdog_ns());
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns()));
+    end_run();
+  end
+
+endmodule

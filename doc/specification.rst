@@ -316,12 +316,13 @@ code   state      action per pair
 =====  =========  ===============================================================
 
 N1 is 82 for PN420 and 217 for PN945, Np is 255 and 511, Ng is 420 and 945, and
-the frame length FL is Ng + 3780. frame_pos counts modulo FL. With eight lanes
-the sweep of 5.6 takes about 3,900 cycles for PN420 and 15,500 for PN945. At
+the frame length FL is Ng + 3780. frame_pos counts modulo FL. With six lanes
+the sweep of 5.6 takes about 5,300 cycles for PN420 and 20,900 for PN945. At
 the nominal rate a PN945 channel reaches its next frame start about 512,000
 cycles after its capture ends, so four queued sweeps finish long before.
-Testbench cases that feed channels faster keep that slack too, because a result
-that is not ready at frame_pos 0 is applied one frame later. The slot field
+A result that is not ready at frame_pos 0 is applied one frame later, which the
+reference model does not follow, so testbench cases that feed channels faster
+are built to keep that slack. The slot field
 keeps its last value after the slot is freed.
 
 A channel returns to search when a pair arrives with its lost bit, when it is
@@ -343,7 +344,7 @@ Np are 3 more than a multiple of 4, so the last sample also writes the partial
 word, with the fourth sample zero. A slot is owned by one channel from capture
 to the end of its sweep, and a reset frees all four.
 
-LANES lanes (parameter, 8 built, 6 to 12 accepted) each test one frequency step
+LANES lanes (parameter, 6 built, 6 to 12 accepted) each test one frequency step
 k with one PN phase hypothesis d. A hypothesis (k, d) has the sum
 
 * S(k, d) = sum over n = 0 .. Np-1 of h(n) · conj(c(n + d)·(1 + j)) · e^(-j2π·k·n/Np)
@@ -353,7 +354,7 @@ evaluated as defined in 6.5, and the metric abs(Re S) + abs(Im S). PN945 takes k
 found up to two symbols early or late still gives the right step. For each d
 in that order the bank runs ceil(K / LANES) passes over the slot's Np samples,
 lane l of pass j taking k = -Kmax + j·LANES + l while that is at most Kmax. With
-eight lanes PN945 takes 30 passes and PN420 15. In a pass every lane takes the same
+six lanes PN945 takes 40 passes and PN420 20. In a pass every lane takes the same
 header sample and the same chip each cycle. Lanes without a step in the current
 pass, and all lanes between sweeps, are clock-gated. The result is the first
 hypothesis with the greatest metric in the order (d, k), both ascending. It does

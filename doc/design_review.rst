@@ -13,8 +13,8 @@ The plan was reviewed against the requirements before design work, by readers
 who had no part in it, each working concrete cases through it. A second reading
 of the plan and the requirements later added the cases C1 to C5. The table
 lists every fault found, how the design answers it, and the test or run that
-covers it. Run names are those of the testbench (``+test=NAME``) and of the
-model's own tests (``model/test_model.py``).
+covers it. Run names are those of the testbench (``+test=NAME``), of the
+model's own tests (``model/test_model.py``) and of the project's scripts.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,8 @@ model's own tests (``model/test_model.py``).
        sums carry a bias that never decays.
      - serious
      - Clear pass of 260 cycles after every release of rst_smp_n, ports closed.
-     - reset_smp; four-state simulation with memories that start unknown
+     - reset_smp; four-state simulation (``scripts/four_state.sh``) with
+       memories that start unknown
    * - R3
      - Np is 3 more than a multiple of 4, so the last three header samples
        stay in staging and the last row keeps old data.
@@ -116,6 +117,8 @@ model's own tests (``model/test_model.py``).
        entry.
      - serious
      - Synchronized pointers pass two more flip-flops than the flush request.
-     - reset_ch, reset_sweep (RTL simulation gives both synchronizers the same
-       latency, so these runs cannot show the skew; the fix rests on the
-       structure)
+     - crossing-skew test (``scripts/crossing_skew.sh``), whose synchronizer
+       model resolves each bit after two or three edges: 600 resets, no stale
+       entry; with the request five edges late it reports stale entries.
+       reset_ch and reset_sweep cover the rest, but give both synchronizers
+       the same latency

@@ -26,7 +26,7 @@ module gismondine_cr_tb;
   localparam logic [31:0] ID_VALUE      = 32'h4743_5201;
   localparam logic [31:0] DETECT_RESET  = 32'd8;
   localparam logic [31:0] QUANT_RESET   = 32'd1024;
-  localparam logic [31:0] LOOP_RESET    = 32'h0000_040E;
+  localparam logic [31:0] LOOP_RESET    = 32'h0000_000E;
   localparam logic [31:0] DETECT_MASK   = 32'h0000_001F;
   localparam logic [31:0] QUANT_MASK    = 32'h0000_1FFF;
   localparam logic [31:0] LOOP_MASK     = 32'h0000_1F1F;
@@ -406,10 +406,45 @@ module gismondine_cr_tb;
     $fclose(handle);
   endfunction
 
+  // expected outputs by channel, and the channels that the stimulus uses
+  function automatic bit index_expected(input string name);
+    int previous_channel;
+    /* verilator unroll_disable */
+    foreach (expected_first[c]) begin
+      expected_first[c] = 0;
+      expected_total[c] = 0;
+      channel_active[c] = 1'b0;
+    end
+    previous_channel = -1;
+    /* verilator unroll_disable */
+    for (int n = 0; n < expected_count; n++) begin
+      int channel;
+      channel = int'(expected[n][47:40]);
+      if (channel > 31) begin
+        fail($sformatf("case %s: expected.hex line %0d has channel %0d", name, n + 1, channel));
+        return 1'b0;
+      end
+      if (channel != previous_channel) begin
+        if (expected_total[channel] != 0) begin
+          fail($sformatf("case %s: expected.hex is not grouped by channel (channel %0d at line %0d)",
+                         name, channel, n + 1));
+          return 1'b0;
+        end
+        expected_first[channel] = n;
+        previous_channel        = channel;
+      end
+      expected_total[channel]++;
+    end
+    /* verilator unroll_disable */
+    for (int n = 0; n < stimulus_count; n++)
+      channel_active[stimulus[n][36:32]] = 1'b1;
+
+    return 1'b1;
+  endfunction
+
   // returns 0 when a file is missing or malformed
   function automatic bit load_case(input string name);
     string folder;
-    int    previous_channel;
     folder = {"tests/cases/", name, "/"};
 
     /* verilator unroll_disable */
@@ -455,36 +490,8 @@ module gismondine_cr_tb;
         return 1'b0;
       end
 
-    // index expected outputs by channel
-    /* verilator unroll_disable */
-    foreach (expected_first[c]) begin
-      expected_first[c] = 0;
-      expected_total[c] = 0;
-      channel_active[c] = 1'b0;
-    end
-    previous_channel = -1;
-    /* verilator unroll_disable */
-    for (int n = 0; n < expected_count; n++) begin
-      int channel;
-      channel = int'(expected[n][47:40]);
-      if (channel > 31) begin
-        fail($sformatf("case %s: expected.hex line %0d has channel %0d", name, n + 1, channel));
-        return 1'b0;
-      end
-      if (channel != previous_channel) begin
-        if (expected_total[channel] != 0) begin
-          fail($sformatf("case %s: expected.hex is not grouped by channel (channel %0d at line %0d)",
-                         name, channel, n + 1));
-          return 1'b0;
-        end
-        expected_first[channel] = n;
-        previous_channel        = channel;
-      end
-      expected_total[channel]++;
-    end
-    /* verilator unroll_disable */
-    for (int n = 0; n < stimulus_count; n++)
-      channel_active[stimulus[n][36:32]] = 1'b1;
+    if (!index_expected(name))
+      return 1'b0;
 
     case_loaded = name;
     note($sformatf("case %s: %0d input samples, %0d output samples, %0d register writes",
@@ -498,11 +505,11 @@ module gismondine_cr_tb;
   real summary_offset_hz  [32];
   int  summary_mode       [32];
 
-  function automatic void load_summary_offsets(input string name);
+  function automatic void load_summary_offsets(input string name, input bit keep = 1'b0);
     int    handle;
     string line;
     /* verilator unroll_disable */
-    foreach (summary_has_offset[c]) summary_has_offset[c] = 1'b0;
+    foreach (summary_has_offset[c]) if (!keep) summary_has_offset[c] = 1'b0;
     handle = $fopen({"tests/cases/", name, "/summary.txt"}, "r");
     if (handle == 0)
       return;
@@ -595,11 +602,71 @@ module gismondine_cr_tb;
   endfunction
 
   // ==========================================================================
+  // Header observer for the sweep reference
+  // ==========================================================================
+  // The pair after the first frame start in DETECTED begins the frame whose
+  // PN part is captured, and the second frame start is the pair that applies
+  // the sweep result.
+  bit          tie_watch        [32];
+  int          tie_pairs        [32];
+  int          tie_start_count  [32];
+  int          tie_first_start  [32];
+  int          tie_second_start [32];
+  logic [1:0]  tie_mode         [32];
+  int          header_i         [32][511];
+  int          header_q         [32][511];
+
+  function automatic int mode_pn_length(input logic [1:0] mode);
+    return (mode == 2'b10) ? 511 : 255;
+  endfunction
+
+  function automatic int mode_preamble(input logic [1:0] mode);
+    return (mode == 2'b10) ? 217 : 82;
+  endfunction
+
+  function automatic int mode_frame_length(input logic [1:0] mode);
+    return (mode == 2'b10) ? 4725 : 4200;
+  endfunction
+
+  function automatic void tie_clear();
+    /* verilator unroll_disable */
+    foreach (tie_watch[c]) begin
+      tie_watch[c]        = 1'b0;
+      tie_pairs[c]        = 0;
+      tie_start_count[c]  = 0;
+      tie_first_start[c]  = 0;
+      tie_second_start[c] = 0;
+      tie_mode[c]         = 2'b00;
+    end
+  endfunction
+
+  function automatic void tie_observe(input int channel);
+    int index, n;
+    index = tie_pairs[channel]++;
+    if (tr_frame_start === 1'b1) begin
+      if (tie_start_count[channel] == 0) begin
+        tie_first_start[channel] = index;
+        tie_mode[channel]        = tr_header_mode;
+      end else if (tie_start_count[channel] == 1)
+        tie_second_start[channel] = index;
+      tie_start_count[channel]++;
+    end
+    if (tie_start_count[channel] == 1) begin
+      n = index - tie_first_start[channel] - mode_preamble(tie_mode[channel]);
+      if (n >= 0 && n < mode_pn_length(tie_mode[channel])) begin
+        header_i[channel][n] = int'($signed(tr_i));
+        header_q[channel][n] = int'($signed(tr_q));
+      end
+    end
+  endfunction
+
+  // ==========================================================================
   // Output scoreboard
   // ==========================================================================
   typedef enum int {CHECK_NONE, CHECK_MODEL, CHECK_IDS, CHECK_COUNT} check_kind_t;
 
   check_kind_t channel_check [32];
+  int          model_limit   [32];
   int          out_count     [32];
   int          model_taken   [32];
   int          last_a_id     [32];
@@ -611,6 +678,7 @@ module gismondine_cr_tb;
   logic [1:0]  last_mode     [32];
   bit          last_lock     [32];
   int          lock_drops    [32];
+  int          first_lock_pair [32];
   real         last_out_time [32];
   int          tag_seen [$];
   logic [1:0]  tag_mode [$];
@@ -637,11 +705,14 @@ module gismondine_cr_tb;
       last_mode[c]       = 2'b00;
       last_lock[c]       = 1'b0;
       lock_drops[c]      = 0;
+      first_lock_pair[c] = -1;
+      model_limit[c]     = EXPECTED_DEPTH;
       last_out_time[c]   = -1.0;
     end
     delivered_samples = 0;
     model_mismatches  = 0;
     pending_b_channel = -1;
+    tie_clear();
   endfunction
 
   function automatic void model_compare(input int channel, input logic [15:0] yi, input logic [15:0] yq,
@@ -735,18 +806,23 @@ module gismondine_cr_tb;
     end
     if (last_lock[channel] && tr_lock !== 1'b1)
       lock_drops[channel]++;
+    if (tr_lock === 1'b1 && first_lock_pair[channel] < 0)
+      first_lock_pair[channel] = out_count[channel] / 2;
     if (channel == tag_channel && !second) begin
       real magnitude;
       magnitude = $sqrt(real'($signed(tr_i)) ** 2 + real'($signed(tr_q)) ** 2) / (2047.0 / 1024.0) / $sqrt(2.0);
-      tag_seen.push_back(int'((magnitude - 1100.0) / 1000.0 + 0.5));
+      tag_seen.push_back(int'((magnitude - 1100.0) / 1000.0));
       tag_mode.push_back(tr_header_mode);
     end
+    if (tie_watch[channel] && !second)
+      tie_observe(channel);
     last_mode[channel]     = tr_header_mode;
     last_lock[channel]     = tr_lock;
     last_out_time[channel] = $realtime;
 
     case (channel_check[channel])
-      CHECK_MODEL: model_compare(channel, tr_i, tr_q, tr_frame_start, tr_header_mode, tr_lock);
+      CHECK_MODEL: if (out_count[channel] < model_limit[channel])
+                     model_compare(channel, tr_i, tr_q, tr_frame_start, tr_header_mode, tr_lock);
       CHECK_IDS:   id_compare(channel, tr_i, tr_q, tr_frame_start, tr_header_mode, tr_lock, second);
       default:     ;
     endcase
@@ -837,7 +913,7 @@ module gismondine_cr_tb;
 
   // pairs on channels first..last in turn, rate in samples per clk_ch cycle
   task automatic send_id_burst(input int pairs, input int first_channel, input int last_channel,
-                               input real rate);
+                               input real rate, input bit trailing_idle = 1'b1);
     real credit;
     int  channel;
     credit  = 0.0;
@@ -866,7 +942,8 @@ module gismondine_cr_tb;
       end
       channel = (channel == last_channel) ? first_channel : channel + 1;
     end
-    drive_idle_cycle();
+    if (trailing_idle)
+      drive_idle_cycle();
   endtask
 
   function automatic int undelivered_since(input real from_time, input string what);
@@ -1183,6 +1260,258 @@ module gismondine_cr_tb;
   endtask
 
   // ==========================================================================
+  // Sweep of near ties
+  // ==========================================================================
+  // Periodic random QPSK makes the autocorrelator detect a header of that
+  // period, and its captured PN part correlates about equally with every
+  // hypothesis. A constant input gives steps k and -k metrics that differ by
+  // rounding alone. The bench computes the sweep of the captured samples
+  // itself, so a small error in any lane or in the header store changes the
+  // chosen step or phase.
+  localparam real PI = 3.14159265358979323846;
+  localparam int  TIE_CHANNELS = 4;
+
+  int  cos8 [256];
+  int  sin8 [256];
+  bit  chips420 [255];
+  bit  chips945 [511];
+  int  tie_channel   [TIE_CHANNELS];
+  int  tie_period    [TIE_CHANNELS];
+  real tie_amplitude [TIE_CHANNELS];
+  real tie_rotation  [TIE_CHANNELS];
+  int  tie_symbol    [TIE_CHANNELS];
+  int  tie_sign_i    [TIE_CHANNELS][511];
+  int  tie_sign_q    [TIE_CHANNELS][511];
+  bit  tie_sending   = 1'b0;
+
+  function automatic void build_sweep_tables();
+    logic [8:0] state;
+    /* verilator unroll_disable */
+    for (int a = 0; a < 256; a++) begin
+      cos8[a] = int'($floor(255.0 * $cos(2.0 * PI * a / 256.0) + 0.5));
+      sin8[a] = int'($floor(255.0 * $sin(2.0 * PI * a / 256.0) + 0.5));
+    end
+    state = 9'd1;
+    /* verilator unroll_disable */
+    for (int n = 0; n < 255; n++) begin
+      chips420[n] = state[0];
+      state       = {1'b0, state[0] ^ state[2] ^ state[3] ^ state[4], state[7:1]};
+    end
+    state = 9'd1;
+    /* verilator unroll_disable */
+    for (int n = 0; n < 511; n++) begin
+      chips945[n] = state[0];
+      state       = {state[0] ^ state[4], state[8:1]};
+    end
+  endfunction
+
+  function automatic int floor_divide(input int numerator, input int denominator);
+    if (numerator >= 0)
+      return numerator / denominator;
+    return -((-numerator + denominator - 1) / denominator);
+  endfunction
+
+  // one hypothesis over the captured samples of a channel
+  function automatic longint tie_metric(input int channel, input int k, input int d, input bit long_header);
+    int     pn_length, step, phase, a, chip_sign;
+    longint u, v, acc_i, acc_q;
+    pn_length = long_header ? 511 : 255;
+    step      = floor_divide(2 * k * 65536 + pn_length, 2 * pn_length);
+    phase     = 0;
+    acc_i     = 0;
+    acc_q     = 0;
+    /* verilator unroll_disable */
+    for (int n = 0; n < pn_length; n++) begin
+      a         = (phase >> 8) & 255;
+      chip_sign = (long_header ? chips945[(n + d + pn_length) % pn_length]
+                               : chips420[(n + d + pn_length) % pn_length]) ? -1 : 1;
+      u         = chip_sign * (header_i[channel][n] + header_q[channel][n]);
+      v         = chip_sign * (header_q[channel][n] - header_i[channel][n]);
+      acc_i    += (u * cos8[a] + v * sin8[a]) >>> 8;
+      acc_q    += (v * cos8[a] - u * sin8[a]) >>> 8;
+      phase     = (phase + step) & 32'h0000_FFFF;
+    end
+    return ((acc_i < 0) ? -acc_i : acc_i) + ((acc_q < 0) ? -acc_q : acc_q);
+  endfunction
+
+  // first greatest metric in the order (d, k)
+  function automatic void tie_sweep(input int channel, input bit long_header, output int best_k, output int best_d);
+    int     limit;
+    longint metric, best_metric;
+    limit       = long_header ? 21 : 11;
+    best_metric = -1;
+    best_k      = 0;
+    best_d      = 0;
+    /* verilator unroll_disable */
+    for (int d = -2; d <= 2; d++) begin
+      /* verilator unroll_disable */
+      for (int k = -limit; k <= limit; k++) begin
+        metric = tie_metric(channel, k, d, long_header);
+        if (metric > best_metric) begin
+          best_metric = metric;
+          best_k      = k;
+          best_d      = d;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void tie_stream(input int index, input int channel, input int period, input real amplitude,
+                                     input real rotation, input int seed, input bit constant);
+    logic [31:0] state;
+    tie_channel[index]   = channel;
+    tie_period[index]    = period;
+    tie_amplitude[index] = amplitude;
+    tie_rotation[index]  = rotation;
+    tie_symbol[index]    = 0;
+    state                = 32'(seed);
+    /* verilator unroll_disable */
+    for (int n = 0; n < period; n++) begin
+      state                = state * 32'd1103515245 + 32'd12345;
+      tie_sign_i[index][n] = (state[16] && !constant) ? -1 : 1;
+      tie_sign_q[index][n] = (state[17] && !constant) ? -1 : 1;
+    end
+  endfunction
+
+  function automatic logic [27:0] tie_sample(input int index, input real time_in_symbols);
+    int  n;
+    real angle, value_i, value_q;
+    n       = int'($floor(time_in_symbols)) % tie_period[index];
+    angle   = 2.0 * PI * tie_rotation[index] * time_in_symbols;
+    value_i = tie_amplitude[index] * (tie_sign_i[index][n] * $cos(angle) - tie_sign_q[index][n] * $sin(angle));
+    value_q = tie_amplitude[index] * (tie_sign_i[index][n] * $sin(angle) + tie_sign_q[index][n] * $cos(angle));
+    return {14'(int'($floor(value_i + 0.5))), 14'(int'($floor(value_q + 0.5)))};
+  endfunction
+
+  function automatic bit tie_running(input int index);
+    return tie_start_count[tie_channel[index]] < 2 && tie_symbol[index] < 3 * 4725;
+  endfunction
+
+  // each channel runs until the pair that applies its sweep result has left
+  task automatic send_tie_traffic();
+    real credit, rate;
+    int  active;
+    credit = 0.0;
+    do begin
+      active = 0;
+      /* verilator unroll_disable */
+      for (int j = 0; j < TIE_CHANNELS; j++)
+        if (tie_running(j))
+          active++;
+      // one channel alone may use only every second slot
+      rate = (active >= 2) ? 0.62 : 0.3;
+      /* verilator unroll_disable */
+      for (int j = 0; j < TIE_CHANNELS; j++)
+        if (tie_running(j)) begin
+          logic [27:0] value;
+          /* verilator unroll_disable */
+          for (int half = 0; half < 2; half++) begin
+            credit += rate;
+            while (credit < 1.0) begin
+              drive_idle_cycle();
+              credit += rate;
+            end
+            credit -= 1.0;
+            value = tie_sample(j, real'(tie_symbol[j]) + 0.5 * half);
+            drive_sample(tie_channel[j], value[27:14], value[13:0]);
+          end
+          tie_symbol[j]++;
+        end
+    end while (active > 0);
+    drive_idle_cycle();
+    tie_sending = 1'b0;
+  endtask
+
+  task automatic run_sweep_ties();
+    logic [31:0] frequency_before [TIE_CHANNELS];
+    logic [31:0] slot_before      [TIE_CHANNELS];
+    logic [31:0] word;
+
+    full_reset();
+    scoreboard_clear(CHECK_NONE);
+    player_clear();
+    build_sweep_tables();
+    tie_stream(0, 3,  255, 3000.0,  0.0,   11, 1'b0);
+    tie_stream(1, 10, 255, 2000.0,  0.0,   22, 1'b1);
+    tie_stream(2, 17, 511, 3400.0, -0.021, 33, 1'b0);
+    tie_stream(3, 28, 255, 2150.0,  0.0,   44, 1'b1);
+    /* verilator unroll_disable */
+    for (int j = 0; j < TIE_CHANNELS; j++)
+      tie_watch[tie_channel[j]] = 1'b1;
+
+    tie_sending = 1'b1;
+    fork
+      send_tie_traffic();
+      begin
+        // frequency and slot while the sweep is pending
+        /* verilator unroll_disable */
+        for (int j = 0; j < TIE_CHANNELS; j++) begin
+          int channel;
+          channel = tie_channel[j];
+          while (tie_sending && (tie_start_count[channel] < 1 ||
+                                 tie_pairs[channel] < tie_first_start[channel] + mode_preamble(tie_mode[channel]) +
+                                                      mode_pn_length(tie_mode[channel]) + 8))
+            @(posedge clk_smp);
+          read_channel_status(channel, slot_before[j]);
+          reg_read(ADDR_CH_FREQ + 8'(channel), frequency_before[j]);
+          if (status_state(slot_before[j]) != STATE_SWEEP || slot_before[j][4:3] !== tie_mode[channel])
+            fail($sformatf("sweep ties: channel %0d reads CH_STATUS %08h after its capture, not SWEEP in mode %0b",
+                           channel, slot_before[j], tie_mode[channel]));
+        end
+      end
+    join
+    drain(200, 5000);
+
+    /* verilator unroll_disable */
+    for (int j = 0; j < TIE_CHANNELS; j++) begin
+      int          channel, best_k, best_d, frame_length, after, expected_pos;
+      int          multiplier, difference;
+      bit          long_header;
+      logic [31:0] frequency;
+      channel      = tie_channel[j];
+      long_header  = (tie_mode[channel] == 2'b10);
+      frame_length = mode_frame_length(tie_mode[channel]);
+      if (tie_mode[channel] !== ((tie_period[j] == 511) ? 2'b10 : 2'b01))
+        fail($sformatf("sweep ties: channel %0d with period %0d detected mode %0b", channel, tie_period[j],
+                       tie_mode[channel]));
+      if (tie_start_count[channel] < 2) begin
+        fail($sformatf("sweep ties: channel %0d showed %0d frame starts, not two", channel, tie_start_count[channel]));
+        continue;
+      end
+      if (tie_second_start[channel] - tie_first_start[channel] != frame_length)
+        fail($sformatf("sweep ties: channel %0d frame starts %0d pairs apart, not %0d", channel,
+                       tie_second_start[channel] - tie_first_start[channel], frame_length));
+
+      // Without rotation every product x(t) x*(t - 255) is |x|^2, so C420
+      // grows until symbol 419, the peak stays there and the first frame
+      // start falls one frame after symbol 0.
+      if (!long_header && tie_rotation[j] == 0.0 && tie_first_start[channel] != frame_length)
+        fail($sformatf("sweep ties: channel %0d without rotation showed its first frame start at pair %0d, not %0d",
+                       channel, tie_first_start[channel], frame_length));
+
+      tie_sweep(channel, long_header, best_k, best_d);
+      after        = tie_pairs[channel] - tie_second_start[channel] - 1;
+      expected_pos = (best_d + 1 + after + frame_length) % frame_length;
+      read_channel_status(channel, word);
+      reg_read(ADDR_CH_FREQ + 8'(channel), frequency);
+      note($sformatf("sweep ties: channel %0d %s, bench sweep k %0d d %0d, CH_STATUS %08h CH_FREQ %08h",
+                     channel, long_header ? "PN945" : "PN420", best_k, best_d, word, frequency));
+      if (status_state(word) != STATE_TRACK || word[4:3] !== tie_mode[channel] || word[6:5] !== 2'b00 ||
+          word[8:7] !== slot_before[j][8:7] || int'(word[21:9]) != expected_pos)
+        fail($sformatf("sweep ties: channel %0d CH_STATUS %08h, expected TRACK, slot %0d, frame_pos %0d from d %0d",
+                       channel, word, slot_before[j][8:7], expected_pos, best_d));
+
+      // each header pair in TRACK moves F by at most one
+      multiplier = long_header ? 16416 : 32896;
+      difference = int'($signed(24'(frequency - frequency_before[j] - 32'(best_k * multiplier))));
+      if (difference > after || difference < -after)
+        fail($sformatf("sweep ties: channel %0d went from F %0d to %0d, not step k %0d (%0d per step)", channel,
+                       int'($signed(frequency_before[j])), int'($signed(frequency)), best_k, multiplier));
+    end
+    expect_reg(ADDR_STATUS, 32'd0, "sweep ties: STATUS with the slots freed");
+  endtask
+
+  // ==========================================================================
   // Runs: acquisition and slip
   // ==========================================================================
   task automatic run_model_case(input string name, input bit need_lock);
@@ -1201,6 +1530,102 @@ module gismondine_cr_tb;
     end
   endtask
 
+  // Two cases on disjoint channels in one stream. Each channel of the lead
+  // case sends lead_pairs pairs before the other case joins pair by pair, so
+  // that no channel waits for a header slot and the model holds for both.
+  // Channels of both header modes then follow each other slot by slot.
+  function automatic bit merge_cases(input string lead, input string other, input int lead_pairs);
+    logic [47:0] lead_lines     [$];
+    logic [47:0] other_lines    [$];
+    logic [47:0] lead_expected  [$];
+    logic [63:0] lead_final     [32];
+    bit          lead_active    [32];
+    int          lead_channels, taken;
+    if (!load_case(lead))
+      return 1'b0;
+    if (config_count != 0) begin
+      fail($sformatf("case %s writes registers and cannot be merged", lead));
+      return 1'b0;
+    end
+    /* verilator unroll_disable */
+    for (int n = 0; n < stimulus_count; n++)
+      lead_lines.push_back(stimulus[n]);
+    /* verilator unroll_disable */
+    for (int n = 0; n < expected_count; n++)
+      lead_expected.push_back(expected[n]);
+    lead_channels = 0;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 32; c++) begin
+      lead_final[c]  = final_words[c];
+      lead_active[c] = channel_active[c];
+      if (channel_active[c])
+        lead_channels++;
+    end
+    load_summary_offsets(lead);
+
+    if (!load_case(other))
+      return 1'b0;
+    load_summary_offsets(other, 1'b1);
+    /* verilator unroll_disable */
+    for (int c = 0; c < 32; c++)
+      if (lead_active[c] && channel_active[c]) begin
+        fail($sformatf("cases %s and %s share channel %0d", lead, other, c));
+        return 1'b0;
+      end
+    /* verilator unroll_disable */
+    for (int n = 0; n < stimulus_count; n++)
+      other_lines.push_back(stimulus[n]);
+
+    // stimulus, lines of one pair stay together
+    taken = 0;
+    /* verilator unroll_disable */
+    for (int n = 0; n < 2 * lead_channels * lead_pairs && lead_lines.size() > 0; n++)
+      stimulus[taken++] = lead_lines.pop_front();
+    while (lead_lines.size() > 0 || other_lines.size() > 0) begin
+      if (other_lines.size() > 0) begin
+        stimulus[taken++] = other_lines.pop_front();
+        stimulus[taken++] = other_lines.pop_front();
+      end
+      if (lead_lines.size() > 0) begin
+        stimulus[taken++] = lead_lines.pop_front();
+        stimulus[taken++] = lead_lines.pop_front();
+      end
+    end
+    stimulus_count = taken;
+
+    // expected outputs and final state, channel by channel
+    /* verilator unroll_disable */
+    for (int n = expected_count - 1; n >= 0; n--)
+      expected[n + lead_expected.size()] = expected[n];
+    /* verilator unroll_disable */
+    foreach (lead_expected[n])
+      expected[n] = lead_expected[n];
+    expected_count += lead_expected.size();
+    /* verilator unroll_disable */
+    for (int c = 0; c < 32; c++)
+      if (lead_active[c])
+        final_words[c] = lead_final[c];
+    if (!index_expected({lead, " with ", other}))
+      return 1'b0;
+    note($sformatf("cases %s and %s merged: %0d input samples, %0d output samples", lead, other,
+                   stimulus_count, expected_count));
+    return 1'b1;
+  endfunction
+
+  task automatic run_merged_cases(input string lead, input string other, input int lead_pairs);
+    string label;
+    label = {lead, " with ", other};
+    if (!merge_cases(lead, other, lead_pairs))
+      return;
+    check_case_locked(label);
+    run_case(label, 1'b1, 0.6);
+    /* verilator unroll_disable */
+    for (int c = 0; c < 32; c++)
+      if (channel_active[c] && last_lock[c] !== 1'b1)
+        fail($sformatf("%s: channel %0d last left without tr_lock", label, c));
+    check_offsets(label);
+  endtask
+
   task automatic run_slip();
     if (!load_case("slip"))
       return;
@@ -1210,6 +1635,113 @@ module gismondine_cr_tb;
     for (int c = 0; c < 32; c++)
       if (channel_active[c] && (lock_drops[c] != 0 || last_lock[c] !== 1'b1))
         fail($sformatf("slip: tr_lock of channel %0d fell %0d times after it first rose", c, lock_drops[c]));
+    run_slip_behind();
+  endtask
+
+  task automatic invert_pair(input int pair);
+    stimulus[2 * pair][29:16]     = -stimulus[2 * pair][29:16];
+    stimulus[2 * pair][13:0]      = -stimulus[2 * pair][13:0];
+    stimulus[2 * pair + 1][29:16] = -stimulus[2 * pair + 1][29:16];
+    stimulus[2 * pair + 1][13:0]  = -stimulus[2 * pair + 1][13:0];
+  endtask
+
+  // PN part of the header judged at judged_pair, every nth symbol inverted
+  task automatic invert_every(input int judged_pair, input int pn_length, input int every);
+    /* verilator unroll_disable */
+    for (int pair = judged_pair - pn_length + 1; pair <= judged_pair; pair++)
+      if (pair % every == 0)
+        invert_pair(pair);
+  endtask
+
+  // PN part of a header that arrives one symbol late, with symbols inverted
+  // until the early count is the pass count. Half are taken where the early
+  // and on-time chips agree and half where they differ, so the phase detector
+  // stays balanced.
+  task automatic invert_to_pass(input int judged_pair, input int pn_length);
+    int same_left, differ_left;
+    bit early_chip, ontime_chip;
+    same_left   = (pn_length - ((pn_length == 511) ? 318 : 158)) / 2;
+    differ_left = pn_length - ((pn_length == 511) ? 318 : 158) - same_left;
+    /* verilator unroll_disable */
+    for (int n = 0; n < pn_length; n++) begin
+      early_chip  = (pn_length == 511) ? chips945[(n + pn_length - 1) % pn_length]
+                                       : chips420[(n + pn_length - 1) % pn_length];
+      ontime_chip = (pn_length == 511) ? chips945[n] : chips420[n];
+      if (early_chip == ontime_chip && same_left > 0) begin
+        invert_pair(judged_pair - pn_length + 1 + n);
+        same_left--;
+      end else if (early_chip != ontime_chip && differ_left > 0) begin
+        invert_pair(judged_pair - pn_length + 1 + n);
+        differ_left--;
+      end
+    end
+  endtask
+
+  // The same case with one pair sent three times in the body after the lost
+  // symbol, so that the input ends one symbol behind the frame count. The next
+  // header passes on its early count and holds the position, which brings
+  // frame_pos back to the model's final value of the original case. Every
+  // fifth PN symbol of the first tracked header is inverted, so that it passes
+  // on its on-time count alone (409 of 511), and the next header holds with an
+  // early count of exactly the pass count. Only the outputs before the first
+  // inverted symbol follow the model.
+  localparam int SLIP_REPEAT_PAIR = 12000;
+
+  task automatic run_slip_behind();
+    int first_line, judged_pair, lock_pair, channel, pn_length;
+    channel = -1;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 32; c++)
+      if (channel_active[c])
+        channel = c;
+    if (channel < 0 || first_lock_pair[channel] < 512) begin
+      fail("slip behind: the slip case showed no locked single channel");
+      return;
+    end
+
+    // the header judged by the pair before lock rose
+    lock_pair   = first_lock_pair[channel];
+    judged_pair = lock_pair - 1;
+    pn_length   = mode_pn_length(last_mode[channel]);
+    invert_every(judged_pair, pn_length, 5);
+
+    first_line = 2 * SLIP_REPEAT_PAIR;
+    /* verilator unroll_disable */
+    for (int n = stimulus_count - 1; n >= first_line; n--)
+      stimulus[n + 4] = stimulus[n];
+    /* verilator unroll_disable */
+    for (int n = 0; n < 4; n++)
+      stimulus[first_line + n] = stimulus[first_line + 4 + n % 2];
+    stimulus_count += 4;
+    build_sweep_tables();
+    invert_to_pass(judged_pair + mode_frame_length(last_mode[channel]), pn_length);
+
+    full_reset();
+    scoreboard_clear(CHECK_MODEL);
+    player_clear();
+    apply_config();
+    model_limit[channel] = 2 * (judged_pair - pn_length + 1);
+    play_retime = 1'b0;
+    play_stimulus(0, stimulus_count);
+    drain(400, 20000);
+
+    /* verilator unroll_disable */
+    for (int c = 0; c < 32; c++)
+      if (channel_active[c]) begin
+        logic [31:0] word;
+        if (out_count[c] != expected_total[c] + 4)
+          fail($sformatf("slip behind: channel %0d delivered %0d samples, sent %0d", c, out_count[c],
+                         expected_total[c] + 4));
+        if (lock_drops[c] != 0 || last_lock[c] !== 1'b1)
+          fail($sformatf("slip behind: tr_lock of channel %0d fell %0d times after it first rose", c, lock_drops[c]));
+        if (first_lock_pair[c] != lock_pair)
+          fail($sformatf("slip behind: tr_lock of channel %0d rose at pair %0d, not %0d after the on-time count",
+                         c, first_lock_pair[c], lock_pair));
+        read_channel_status(c, word);
+        if (word !== final_words[c][63:32])
+          fail($sformatf("slip behind: CH_STATUS of channel %0d is %08h, expected %08h after a held position",
+                         c, word, final_words[c][63:32]));
+      end
   endtask
 
   // ==========================================================================
@@ -1871,9 +2403,11 @@ module gismondine_cr_tb;
   endtask
 
   // I = Q = 1100 + 1000 * tag, which any derotation leaves readable in the magnitude
-  task automatic send_tagged_pair(input int channel, input int tag);
+  task automatic send_tagged_pair(input int channel, input int tag, input bit trailing_idle = 1'b1);
     drive_sample(channel, 14'(1100 + 1000 * tag), 14'(1100 + 1000 * tag));
     drive_sample(channel, 14'(1100 + 1000 * tag), 14'(1100 + 1000 * tag));
+    if (trailing_idle)
+      drive_idle_cycle();
   endtask
 
   task automatic run_overflow();
@@ -1978,12 +2512,16 @@ module gismondine_cr_tb;
     tag_channel = 1;
     tag_seen.delete();
     tag_mode.delete();
+    // The burst has no idle cycle. A slot frees a place at most every third
+    // clk_ch cycle, so of three pairs arriving two cycles apart into the full
+    // buffer at least one is dropped.
     burst_start = $realtime;
-    send_id_burst(220, 4, 31, 1.0);
+    send_id_burst(220, 4, 31, 1.0, 1'b0);
     /* verilator unroll_disable */
     for (int tag = 1; tag <= 6; tag++) begin
-      send_tagged_pair(1, tag);
-      send_id_burst(9, 4, 31, 1.0);
+      send_tagged_pair(1, tag, 1'b0);
+      if (tag % 3 == 0)
+        send_id_burst(9, 4, 31, 1.0, 1'b0);
     end
     send_id_burst(60, 4, 31, 1.0);
     drain(60, 3000);
@@ -2286,8 +2824,11 @@ module gismondine_cr_tb;
   task automatic run_selected();
     case (test_name)
       "workload":          run_workload();
-      "acq945":            run_model_case("acq945", 1'b1);
-      "acq420":            run_model_case("acq420", 1'b1);
+      "acq945":            run_merged_cases("acq420", "acq945", 3700);
+      "acq420":            begin
+                             run_model_case("acq420", 1'b1);
+                             run_sweep_ties();
+                           end
       "orders":            run_orders();
       "reset_smp":         run_reset_smp();
       "reset_ch":          run_reset_ch();

@@ -615,3 +615,28 @@ straps over the core and the macros, and M8 and M9 straps fed from the chip's
 bumps. Static IR drop stays within 3% per rail, with 3 mW per 256x64 macro and
 for the register file, and 5 mW per 256x128 macro and for the 64x256. SLVT cells
 are at most 35% of cells.
+
+11 Size
+=======
+
+The first synthesis of the whole RTL, with eight lanes, gave 73,653 cells
+flat. A hierarchical synthesis of the same RTL gave the split below (77,667
+cells, the difference being cells that flat synthesis shares across units).
+
+==========================================================  ========
+unit                                                        cells
+==========================================================  ========
+input capture, pairing, crossing buffer                     7,120
+header autocorrelator with history store and CORDIC         10,339
+header capture and store                                    4,070
+correlator bank, 8 lanes of 4,057 and 4,393 of control      36,849
+tracking loop and slot control                              18,223
+register port, output formatter, clock controllers, resets  1,066
+==========================================================  ========
+
+Every unit is above the plan's estimate, the lanes most (4,057 against 3,300),
+because each lane's four rotation multiplies are Booth-recoded carry-save arrays
+that meet the clock without a long adder. Six lanes, the smallest count the
+specification accepts, come nearest the planned 50,000 cells, so LANES is 6.
+The six-lane design synthesizes to 66,519 cells, with 11.2% SLVT. Nothing was
+padded or cut to reach a size.

@@ -144,7 +144,7 @@ module four_state_tb;
   end
 
   initial begin
-    #200000;
+    #20000;
     $display("FOUR-STATE FAIL: time-out");
     $finish;
   end

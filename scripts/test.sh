@@ -1,0 +1,101 @@
+#!/usr/bin/env bash
+# ============================================================================
+# test.sh : the project's CI test, one verdict per step
+# ============================================================================
+# Usage: scripts/test.sh  (from make test; WORK and MAKE come from make)
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+work=${WORK:-build/gismondine_cr}
+out=build/ci
+jobs=${SIGNOFF_JOBS:-6}
+make_cmd=${MAKE:-make}
+mkdir -p "$out" "$work"
+passed=0
+failed=0
+
+# ----------------------------------------------------------------------------
+# Step bookkeeping
+# ----------------------------------------------------------------------------
+verdict() {
+  local name=$1 status=$2 started=$3
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS: $name ($(( $(date +%s) - started )) s, log $out/$name.log)"
+  else
+    failed=$((failed + 1))
+    tail -n 25 "$out/$name.log"
+    echo "FAIL: $name ($(( $(date +%s) - started )) s, log $out/$name.log)"
+  fi
+}
+
+step() {
+  local name=$1 started
+  shift
+  started=$(date +%s)
+  echo "---- $name: $*"
+  ( eval "$*" ) > "$out/$name.log" 2>&1
+  verdict "$name" $? "$started"
+}
+
+# A check seen to fail on its bad input passes here only when it fails
+must_fail() {
+  ! ( eval "$*" )
+}
+
+# signoff passes with exit 0 and a PASS, OPEN or PARTIAL verdict
+signoff_run() {
+  local log=$1
+  shift
+  signoff run signoff/gismondine_cr.toml "$@" -j "$jobs" > "$log" 2>&1
+  local status=$?
+  cat "$log"
+  [ $status -eq 0 ] && tail -n 1 "$log" | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+# ----------------------------------------------------------------------------
+# Function checks run beside the flow
+# ----------------------------------------------------------------------------
+function_started=$(date +%s)
+( signoff_run "$out/function.signoff" --only lock,design,bench,coverage,mutants --out "$out/function" ) \
+  > "$out/function.log" 2>&1 &
+function_pid=$!
+
+step model "python3 -m pytest -q model/"
+step four-state "scripts/four_state.sh rtl"
+step four-state-fault "must_fail FOUR_STATE_WORK=build/four_state_fault scripts/four_state.sh rtl +skip_reset"
+step crossing-skew "scripts/crossing_skew.sh"
+step crossing-skew-fault "must_fail scripts/crossing_skew.sh +handshake_extra=5"
+
+# ----------------------------------------------------------------------------
+# Flow through global placement and its checks
+# ----------------------------------------------------------------------------
+placed=$work/global_place.odb
+step ci-place "$make_cmd --no-print-directory ci-place WORK=$work"
+step early "signoff_run $out/early.signoff --early $placed --out $out/early"
+step floorplan "$make_cmd --no-print-directory check-floorplan WORK=$work ODB=$placed"
+step floorplan-fault "$make_cmd --no-print-directory check-floorplan-fault WORK=$work ODB=$placed"
+step capture-pulse "scripts/capture_pulse.sh $placed"
+step capture-pulse-fault "mkdir -p build/capture_fault && ODB=$placed FAULTY=build/capture_fault/faulty.odb \
+  openroad -no_splash -no_init -exit tests/cases/capture_fault.tcl && \
+  must_fail CAPTURE_WORK=build/capture_fault scripts/capture_pulse.sh build/capture_fault/faulty.odb"
+
+# Both scan runs side by side, about eight minutes each
+scan_started=$(date +%s)
+( scripts/scan_shift.sh "$placed" ) > "$out/scan-shift.log" 2>&1 &
+scan_pid=$!
+( mkdir -p build/scan_fault && ODB=$placed FAULTY=build/scan_fault/faulty.odb \
+    openroad -no_splash -no_init -exit tests/cases/scan_fault.tcl && \
+  ! SCAN_WORK=build/scan_fault scripts/scan_shift.sh build/scan_fault/faulty.odb ) \
+  > "$out/scan-shift-fault.log" 2>&1 &
+scan_fault_pid=$!
+wait $scan_pid
+verdict scan-shift $? "$scan_started"
+wait $scan_fault_pid
+verdict scan-shift-fault $? "$scan_started"
+
+wait $function_pid
+verdict function $? "$function_started"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -75,6 +75,10 @@ step ci-place "$make_cmd --no-print-directory ci-place WORK=$work"
 step early "signoff_run $out/early.signoff --early $placed --out $out/early"
 step floorplan "$make_cmd --no-print-directory check-floorplan WORK=$work ODB=$placed"
 step floorplan-fault "$make_cmd --no-print-directory check-floorplan-fault WORK=$work ODB=$placed"
+step targets "ODB=$placed openroad -no_splash -no_init -exit scripts/targets.tcl"
+step targets-fault "mkdir -p build/slvt_fault && ODB=$placed FAULTY=build/slvt_fault/faulty.odb \
+  openroad -no_splash -no_init -exit tests/cases/slvt_fault.tcl && \
+  must_fail ODB=build/slvt_fault/faulty.odb openroad -no_splash -no_init -exit scripts/targets.tcl"
 step capture-pulse "scripts/capture_pulse.sh $placed"
 step capture-pulse-fault "mkdir -p build/capture_fault && ODB=$placed FAULTY=build/capture_fault/faulty.odb \
   openroad -no_splash -no_init -exit tests/cases/capture_fault.tcl && \

@@ -1,0 +1,186 @@
+# ============================================================================
+# Makefile : gismondine_cr build from RTL to GDS
+# ============================================================================
+
+FLOW_HOME   ?= /opt/orfs/flow
+WORK        ?= build/gismondine_cr
+RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
+NUM_CORES   ?= 8
+
+STAMPS       = $(WORK)/stamps
+RESULTS      = $(WORK)/results/asap7/gismondine_cr/base
+LOGS         = $(WORK)/logs/asap7/gismondine_cr/base
+
+# The platform resets DONT_USE_CELLS, so the flop that has no scan twin is
+# barred here, on the command line of every stage.
+DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS         = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
+               FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+               RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)"
+
+OPENROAD     = openroad -no_splash -no_init -threads $(NUM_CORES) -exit
+STAGE_ENV    = WORK=$(WORK) RESULTS=$(RESULTS) FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: all synth floorplan global_place place cts global_route route final pictures \
+        ci-place check-floorplan check-floorplan-fault test signoff clean FORCE
+all: final
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+# A stage reruns when the content of its inputs or of an earlier stage's
+# inputs changes. Each hash file is rewritten only when its content
+# differs, so make's date test follows content. The flow reads only the
+# flow constraints, so the sign-off modes' files are no stage input.
+FLOW_SDC     = $(addprefix constraints/,flow.sdc clocks.sdc scan_clock.sdc environment.sdc \
+               datapath_ports.sdc register_port.sdc resets.sdc crossings.sdc)
+SYNTH_IN     = flow/config.mk flow/synth.mk $(RTL_FILES) $(FLOW_SDC)
+FLOOR_IN     = flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+GPLACE_IN    = flow/place.mk flow/scan.tcl flow/clock_roots.tcl
+PLACE_IN     = flow/place.mk
+CTS_IN       = flow/cts.mk flow/clock.tcl flow/post_cts.tcl
+GROUTE_IN    = flow/route.mk flow/global_route.tcl
+ROUTE_IN     = flow/route.mk
+FINAL_IN     = flow/final.mk flow/final.tcl
+
+define content_hash
+	@mkdir -p $(STAMPS)
+	@{ echo "$(DONT_USE) $(2)"; cat $(2) $(if $(1),$(STAMPS)/$(1).hash); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth.hash: FORCE
+	$(call content_hash,,$(SYNTH_IN))
+$(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
+	$(call content_hash,synth,$(FLOOR_IN))
+$(STAMPS)/global_place.hash: $(STAMPS)/floorplan.hash FORCE
+	$(call content_hash,floorplan,$(GPLACE_IN))
+$(STAMPS)/place.hash: $(STAMPS)/global_place.hash FORCE
+	$(call content_hash,global_place,$(PLACE_IN))
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
+	$(call content_hash,place,$(CTS_IN))
+$(STAMPS)/global_route.hash: $(STAMPS)/cts.hash FORCE
+	$(call content_hash,cts,$(GROUTE_IN))
+$(STAMPS)/route.hash: $(STAMPS)/global_route.hash FORCE
+	$(call content_hash,global_route,$(ROUTE_IN))
+$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
+	$(call content_hash,route,$(FINAL_IN))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# Each stage keeps its database and a timing report of each mode at both
+# corners
+define stage_report
+	for mode in func shift capture; do \
+	  $(STAGE_ENV) STAGE=$(1) MODE=$$mode $(OPENROAD) flow/report_timing.tcl > $(WORK)/$(1)_$$mode.log 2>&1 || exit 1; \
+	  grep -E '^(stage|timing|clock) ' $(WORK)/$(1)_$$mode.log; \
+	done
+endef
+
+synth: $(WORK)/synth.odb
+$(WORK)/synth.odb: $(STAMPS)/synth.hash
+	mkdir -p $(WORK) && cat $(RTL_FILES) | sha256sum > $(WORK)/rtl.sha256
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(RESULTS)/1_synth.odb $@
+
+floorplan: $(WORK)/floorplan.odb
+$(WORK)/floorplan.odb: $(STAMPS)/floorplan.hash | $(WORK)/synth.odb
+	$(ORFS) do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $@
+
+global_place: $(WORK)/global_place.odb
+$(WORK)/global_place.odb: $(STAMPS)/global_place.hash | $(WORK)/floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(RESULTS)/3_3_place_gp.odb $@
+
+place: $(WORK)/placed.odb
+$(WORK)/placed.odb: $(STAMPS)/place.hash | $(WORK)/global_place.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(RESULTS)/3_place.odb $@
+	$(call stage_report,placed)
+
+cts: $(WORK)/cts.odb
+$(WORK)/cts.odb: $(STAMPS)/cts.hash | $(WORK)/placed.odb
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $@
+	$(call stage_report,cts)
+
+global_route: $(WORK)/global_route.odb
+$(WORK)/global_route.odb: $(STAMPS)/global_route.hash | $(WORK)/cts.odb
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $@
+
+route: $(WORK)/route.odb
+$(WORK)/route.odb: $(STAMPS)/route.hash | $(WORK)/global_route.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $@
+
+final: $(WORK)/final.odb
+$(WORK)/final.odb: $(STAMPS)/final.hash | $(WORK)/route.odb
+	$(ORFS) do-finish do-gds
+	cp $(RESULTS)/6_final.odb $@
+	$(call stage_report,final)
+
+# Layout pictures of the placed and, once it exists, the routed design
+PYTHON_EXE  ?= python3
+pictures: $(WORK)/placed.odb
+	mkdir -p runs
+	ODB=$(WORK)/placed.odb DEF=$(WORK)/placed.def $(OPENROAD) scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(WORK)/placed.def runs/placed.png
+	if [ -f $(WORK)/final.odb ]; then \
+	  $(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.def runs/routed.png --routed; fi
+
+# ----------------------------------------------------------------------------
+# CI gate: synthesis through global placement
+# ----------------------------------------------------------------------------
+# Fails on an unconstrained endpoint or an SDC name that matches nothing in
+# any mode, and on an illegal macro or an unconnected supply.
+ci-place: $(WORK)/global_place.odb
+	@status=0; \
+	for mode in flow func shift capture; do \
+	  MODE=$$mode ODB=$(WORK)/global_place.odb $(STAGE_ENV) openroad -no_splash -no_init -threads 2 -exit \
+	    scripts/check_placed.tcl > $(WORK)/check_$$mode.out 2>&1 & \
+	  eval "job_$$mode=$$!"; \
+	done; \
+	for mode in flow func shift capture; do \
+	  eval "wait \$$job_$$mode" || { echo "ci-place: $$mode failed, log $(WORK)/check_$$mode.out"; status=1; }; \
+	  grep -E "^(FAIL|check_placed|exempt)" $(WORK)/check_$$mode.out | sed "s/^/$$mode: /"; \
+	done; \
+	exit $$status
+
+ODB ?= $(WORK)/placed.odb
+check-floorplan:
+	ODB=$(ODB) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The floorplan check must fail on a damaged copy of the database
+check-floorplan-fault:
+	ODB=$(ODB) FAULTY=$(WORK)/floorplan_fault.odb $(OPENROAD) tests/cases/floorplan_fault.tcl
+	! $(MAKE) --no-print-directory check-floorplan ODB=$(WORK)/floorplan_fault.odb
+
+# ----------------------------------------------------------------------------
+# Test: what CI runs
+# ----------------------------------------------------------------------------
+# scripts/test.sh runs every step, prints its verdict and ends with the count.
+test:
+	WORK=$(WORK) MAKE="$(MAKE)" scripts/test.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off: every stage from the committed files, then signoff and own checks
+# ----------------------------------------------------------------------------
+SIGNOFF_OUT  = build/signoff/full
+signoff: final
+	-signoff run signoff/gismondine_cr.toml --out $(SIGNOFF_OUT) -j 12 | tee build/signoff_run.log
+	ODB=$(WORK)/final.odb $(OPENROAD) scripts/targets.tcl
+	scripts/four_state.sh $(WORK)/final.odb
+	scripts/capture_pulse.sh $(WORK)/final.odb
+	scripts/scan_shift.sh $(WORK)/final.odb
+	scripts/crossing_skew.sh
+	tail -n 1 build/signoff_run.log | grep -q '^SIGNOFF PASS'
+
+clean:
+	rm -rf $(WORK)
+
+FORCE:

@@ -2,9 +2,9 @@
 .. 01_detection_metric.rst : peak metric and phase hypotheses
 .. ============================================================================
 
-======================================================
+=================================================
 Run 01: detection spread with the reference model
-======================================================
+=================================================
 
 The reference model's first self-checks (``model/test_model.py``) showed the
 frame-start detector missing the last header symbol by two or more symbols in
@@ -15,7 +15,7 @@ threshold of 1024.
 
 Cause. With ternary samples, the product of a body symbol that enters the
 window and a header symbol is random. Its component orthogonal to the
-correlation adds to |C_i| + |C_q| as much as the aligned product it replaces
+correlation adds to abs(C_i) + abs(C_q) as much as the aligned product it replaces
 takes away, so the L1 metric often ties with or beats the true peak one or two
 symbols later. The squared magnitude grows only in second order with an
 orthogonal component.

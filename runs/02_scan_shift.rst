@@ -2,9 +2,9 @@
 .. 02_scan_shift.rst : scan shift simulation of the placed netlist
 .. ============================================================================
 
-======================================
+=====================================
 Run 02: scan shift through the chains
-======================================
+=====================================
 
 ``scripts/scan_shift.sh`` writes the netlist of a placed database, simulates
 1,500 cycles of scan_clk in shift mode in Icarus (test_mode = 1, scan_en = 1,
@@ -16,14 +16,14 @@ It ran on the placed database of the six-lane RTL (``make place``, placed at
 06:52 on 2026-12-20, rtl/ as in commit ceb6b34 with the history clear fix). It
 took 8 minutes per run.
 
-==========  ======  =========  =====================================
-chain       domain  flops      output
-==========  ======  =========  =====================================
-0 to 5      clk_smp 1,072 each not inverted
-6           clk_smp 1,068      not inverted
-7           clk_ch  1,097      inverted
-total               8,597      equal to the netlist's scan flops
-==========  ======  =========  =====================================
+==========  ========  ===========  =====================================
+chain       domain    flops        output
+==========  ========  ===========  =====================================
+0 to 5      clk_smp   1,072 each   not inverted
+6           clk_smp   1,068        not inverted
+7           clk_ch    1,097        inverted
+total                 8,597        equal to the netlist's scan flops
+==========  ========  ===========  =====================================
 
 ``SCAN-SHIFT PASS``. Every hop passes through the QN-only SDFH flip-flop, so a
 chain with an odd number of flops inverts.

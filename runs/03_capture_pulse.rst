@@ -2,9 +2,9 @@
 .. 03_capture_pulse.rst : capture pulses in a netlist simulation
 .. ============================================================================
 
-=========================================
+==========================================
 Run 03: capture pulses of both controllers
-=========================================
+==========================================
 
 ``scripts/capture_pulse.sh`` simulates the netlist of a placed database in
 Icarus in test mode. Four times over, it shifts three scan_clk cycles, lowers

@@ -1,0 +1,18 @@
+# ============================================================================
+# cts.mk : clock trees and timing repair
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export PRE_CTS_TCL            = flow/clock.tcl
+export POST_CTS_TCL           = flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+export TNS_END_PERCENT        = 100

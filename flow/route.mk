@@ -1,0 +1,8 @@
+# ============================================================================
+# route.mk : global and detailed routing
+# ============================================================================
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export POST_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+export OR_SEED               = 42

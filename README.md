@@ -12,18 +12,63 @@ to timing recovery. It is one flat ASAP7 block, `gismondine_cr`, clocked at
 ![placed layout](runs/placed.png)
 
 The block is **not signed off**. This revision takes the full-size design
-through synthesis, floorplan, power grid, scan insertion, placement and clock
-trees; routing and the whole sign-off run are the next step.
+through synthesis, floorplan, power grid, scan insertion, placement, clock trees
+and global routing; detailed routing and the whole sign-off run are the next
+step. The picture shows the placed design (run 04): the eight history macros
+south-west, the state RAM in the centre, the crossing buffer's register file at
+the north centre and the two header-store macros on the east edge.
 
 ## Targets and measured results
 
 Each figure names the run that made it; the runs are recorded under `runs/`.
+Run 04 used the RTL of commit ceb6b34 and the flow scripts as committed with
+this table.
 
-FIGURES_TABLE
+| target | specification | measured | run |
+|---|---|---|---|
+| clock | clk_smp 967.68 MHz (1.0334 ns), clk_ch 1.0 GHz | both applied in every run | 04 |
+| setup, SS with OCV | slack >= 0 | +74.4 ps after clock trees (func and capture), +18.1 ps after global route (flow constraints) | 04 |
+| hold, SS and FF | slack >= 0 | +15.0 ps (FF) and +32.3 ps (SS) after global route (flow constraints) | 04 |
+| skew per domain, controller included | <= 80 ps | clk_ch 43.9 ps; clk_smp 122.1 ps at SS, 82.5 ps at FF: **missed** | 04 |
+| insertion delay, controller included | <= 350 ps | clk_ch 328.0 ps; clk_smp 572.2 ps at SS: **missed** | 04 |
+| SLVT share of cells | <= 35% | 5.8% placed (11.2% synthesized) | 04, `scripts/targets.tcl` |
+| starting utilization | 52% | 52% at floorplan, 53.4% placed | 04 |
+| outline | about 2:1, long side north | core 268.65 x 134.19 um (2.00:1) | 04 |
+| routing layers | signals M1 to M7, M8 and M9 power | global route uses M2 to M7, no overflow | 04 |
+| static IR drop per rail | <= 3% | not measured yet | |
+| capture pulses | two per controller at its period | 2 and 2, 1.034 ns and 1.000 ns apart | 03 |
+| scan | eight chains, each in one domain | 7 x clk_smp (1,068 to 1,072), 1 x clk_ch (1,097) | 02 |
+| throughput | >= 500 samples per kcycle, none lost | 505.2 (workload run, input 1% over nominal) | bench |
+| size | about 50,000 cells, 6 to 12 lanes | 66,519 cells with 6 lanes (specification section 11) | 00, 04 |
+| sign-off | SIGNOFF PASS at every level | not run on a routed database | |
+
+The bench figure comes from `signoff run signoff/gismondine_cr.toml --only
+lock,design,bench,coverage,mutants` on commit 3c98eb7: 11 runs pass in 32 s,
+coverage 99.9% of lines and 99.6% of branches, mutants 27 of 30 and 18 of 20 in
+control logic.
 
 ## Status
 
-CLOSED_OPEN
+Closed in this revision:
+
+- Specification, interface specification and design review (`doc/`), with
+  every review finding covered by a run.
+- Bit-exact reference model with its own tests, and seven generated cases.
+- Full RTL with six lanes; the testbench passes all eleven runs, coverage
+  and mutants on the RTL; Icarus four-state run, crossing-skew run.
+- Constraints for func, shift and capture; `signoff run --early` passes on the
+  placed database (placement, constrained, exceptions, sdc).
+- Floorplan, pins, power grid, scan insertion and stitching, placement and
+  clock trees, with setup and hold met at both corners up to global route.
+- Scan shift and capture-pulse simulations of the placed netlist, each seen to
+  fail on a damaged copy.
+
+Open, each listed in `signoff/pending`:
+
+- clk_smp clock tree: 122.1 ps of skew and 572.2 ps of insertion at SS.
+- Detailed routing, GDS and the whole sign-off run (`make signoff`), including
+  gate-level simulation, equivalence, DRC, LVS, power and IR drop.
+- Cell count 66,519 against the planned 50,000 with the fewest lanes allowed.
 
 ## Tools
 

@@ -48,3 +48,24 @@ Global route used 14.8% of the routing resources (M2 and M3 about 30%) with no
 overflow, 497 mm of wire and 71,341 nets. Detailed routing had 17,219
 violations after its first iteration and was still running when this record
 was written.
+
+The worst setup path after the clock trees (func, SS) runs from the forwarding
+select through the acquisition state's next-value logic; the first 280 ps are
+the select's fanout to 83 loads through three buffers.
+
+.. code-block:: text
+
+   Startpoint: pipeline.forward$_DFFE_PP_ (clk_smp)
+   Endpoint:   pipeline.acquisition.turns_shifted[13]$_DFFE_PP_ (clk_smp)
+                         507.0  507.0   clock network delay (propagated)
+      4   3.3  53.5  78.8  585.8 ^ pipeline.forward$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+     15  23.1  55.1  34.3  620.1 ^ place7873/Y (BUFx6f_ASAP7_75t_L)
+     22  25.5  75.4  72.3  692.4 ^ place7870/Y (BUFx5_ASAP7_75t_L)
+     46  31.9  87.7  95.6  788.0 ^ place7869/Y (BUFx5_ASAP7_75t_L)
+     ...
+                              1360.4   data arrival time
+                        424.2 1457.6   clock network delay (propagated)
+                         74.4          slack (MET)
+
+The capture clock arrives 82.8 ps earlier than the launch clock on this path,
+which is part of the clk_smp spread above.

@@ -82,7 +82,8 @@ Each fast domain has its own active-low reset port, rst_smp_n and rst_ch_n.
 Assertion is asynchronous. Release passes a two-stage reset synchronizer in its
 own domain. All other flip-flops take a synchronous reset from that
 synchronizer's output, because no ASAP7 scan flip-flop has an asynchronous
-reset. reg_ack and tr_valid are ANDed at the port with the synchronizer's
+reset. The synchronizers' own flip-flops are the only ones with an
+asynchronous reset (DFFASRHQNx1). reg_ack and tr_valid are ANDed at the port with the synchronizer's
 output, so they fall as soon as rst_smp_n is asserted, even with clk_smp
 stopped. An access in flight is then lost and not acknowledged.
 
@@ -582,10 +583,15 @@ controllers' own flip-flops are not in chains. Every other flip-flop becomes a
 scan flip-flop. The scan ports stand in the RTL with scan_out tied low, and the
 flow replaces and stitches by location.
 
-Each fast domain has a clock controller near its clock port. In func it passes
-the functional clock. In shift it selects scan_clk. In capture it synchronizes
-the fall of scan_en into its own domain and opens a clock gate for exactly two
-functional cycles, the launch and capture pulses. The tester holds scan_clk low
+Each fast domain has a clock controller near its clock port. Its output is one
+AO222 clock select: the functional clock when test_mode is 0, scan_clk when
+test_mode and scan_en are 1, and the output of its ICG when test_mode is 1 and
+scan_en is 0. In func the clock therefore passes no clock gate, because a timer
+passes no edge through an ICG whose enable is held at 1 and would leave every
+register untimed. In capture the controller synchronizes the fall of scan_en
+into its own domain with its own flip-flops on the free functional clock, and
+opens the ICG for exactly two functional cycles, the launch and capture
+pulses. The tester holds scan_clk low
 while scan_en changes, so the clock selection does not glitch. Lane clock gates
 use the ICG cell behind ``clock_gate``, with its test enable on scan_en.
 

@@ -138,7 +138,7 @@ set stretches [expr {max(1, int(ceil($length / (50.0 * $dbu))))}]
 foreach iterm $loads { $iterm disconnect }
 for {set stage 0} {$stage < $stretches} {incr stage} {
   set fraction [expr {$stage == 0 ? 0.02 : double($stage) / $stretches}]
-  set buffer [odb::dbInst_create $block $feed_master scan_clk_feed_$stage]
+  set buffer [odb::dbInst_create $block $feed_master scan_clk_feed_buffer_$stage]
   [$buffer findITerm A] connect $feed_net
   set feed_net [odb::dbNet_create $block scan_clk_feed_$stage]
   [$buffer findITerm Y] connect $feed_net

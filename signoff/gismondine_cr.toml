@@ -7,7 +7,7 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/gismondine_cr/results/asap7/gismondine_cr/base/1_synth.v"
+synth = "build/gismondine_cr/results/asap7/gismondine_cr/base/1_2_yosys.v"
 odb   = "build/gismondine_cr/results/asap7/gismondine_cr/base/6_final.odb"
 gds   = "build/gismondine_cr/results/asap7/gismondine_cr/base/6_final.gds"
 
@@ -54,3 +54,49 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and the eight chains stitched by location after placement"
+
+# ----------------------------------------------------------------------------
+# Crossings and asynchronous inputs
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reg_req"]
+to     = ["registers.request_synchronizer.first_stage"]
+reason = "four-phase request of the asynchronous register port, two stages into clk_smp"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["buffer.rd_acknowledge", "buffer.rd_count[6]", "buffer.rd_gray", "buffer.rd_request",
+          "buffer.wr_acknowledge", "buffer.wr_count[6]", "buffer.wr_gray", "buffer.wr_request",
+          "pairing.overflow"]
+reason = "Gray pointers of the crossing buffer (synthesis merges each pointer's top bit with its binary count's), flush request and acknowledge levels, and the sticky overflow level, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_write", "reg_addr", "reg_wdata"]
+reason = "held data of the register port, stable from 2 ns before reg_req rises until reg_ack falls, and taken only after the synchronized request has risen"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_smp_n"]
+to     = ["smp_reset_synchronizer.first_stage", "smp_reset_synchronizer.reset_out_n"]
+reason = "asserted asynchronously, released through the clk_smp reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ch_n"]
+to     = ["ch_reset_synchronizer.first_stage", "ch_reset_synchronizer.reset_out_n"]
+reason = "asserted asynchronously, released through the clk_ch reset synchronizer"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]",
+          "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]",
+          "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable bit above bit 12; the port keeps the 32-bit width of the register interface"

@@ -34,5 +34,5 @@ The same script on a copy in which ``tests/cases/scan_fault.tcl`` feeds the
 
 An earlier run on the eight-lane placement failed to build, because the flow
 named the scan_clk feed buffers as their own output nets, which Verilog does
-not allow in one scope. The script now renames instances in its run-time copy
-of the netlist; the flow's naming is to be corrected at its source.
+not allow in one scope. The script renames instances in its run-time copy of the
+netlist, and the flow now names the buffers apart (run 05).

@@ -45,9 +45,10 @@ along the north band and the macros' clock pins balanced against the registers
 is the next attempt.
 
 Global route used 14.8% of the routing resources (M2 and M3 about 30%) with no
-overflow, 497 mm of wire and 71,341 nets. Detailed routing had 17,219
-violations after its first iteration and was still running when this record
-was written.
+overflow, 497 mm of wire and 71,341 nets. Detailed routing had 17,219,
+1,909 and 1,181 violations after its first three iterations (27, 31 and 14
+minutes on eight threads) and was then stopped to keep to the session's time;
+it needs one uninterrupted run of over an hour, then ``make final``.
 
 The worst setup path after the clock trees (func, SS) runs from the forwarding
 select through the acquisition state's next-value logic; the first 280 ps are

@@ -13,9 +13,10 @@ func mode at SS for setup and at either corner for hold, after the stage named.
 run    lanes   stage reached   WNS        TNS       hold WNS   overflow  DRC    area (um2)
 =====  ======  ==============  =========  ========  =========  ========  =====  ===========
 00     8       placement       +9.1 ps    0         +19.7 ps   n/a       n/a    19,388
-04     6       global route    +18.1 ps   0         +15.0 ps   0         n/a    18,559
+04     6       global route    +18.1 ps   0         +15.0 ps   0         1,181  18,559
 =====  ======  ==============  =========  ========  =========  ========  =====  ===========
 
 Area is the synthesized area with the 10,216 um2 of macros. Run 00's figures
-use ideal clocks. The other records are the model's detection study (run 01)
+use ideal clocks. Run 04's DRC figure is the detailed router's violation count
+after its third iteration, where the run was stopped. The other records are the model's detection study (run 01)
 and the project's own checks on the run 04 placement (runs 02 and 03).

@@ -29,8 +29,8 @@ this table.
 | clock | clk_smp 967.68 MHz (1.0334 ns), clk_ch 1.0 GHz | both applied in every run | 04 |
 | setup, SS with OCV | slack >= 0 | +74.4 ps after clock trees (func and capture), +18.1 ps after global route (flow constraints) | 04 |
 | hold, SS and FF | slack >= 0 | +15.0 ps (FF) and +32.3 ps (SS) after global route (flow constraints) | 04 |
-| skew per domain, controller included | <= 80 ps | clk_ch 43.9 ps; clk_smp 122.1 ps at SS, 82.5 ps at FF: **missed** | 04 |
-| insertion delay, controller included | <= 350 ps | clk_ch 328.0 ps; clk_smp 572.2 ps at SS: **missed** | 04 |
+| skew per domain, controller included | <= 80 ps | clk_smp 63.6 ps (SS) and 56.4 ps (FF), clk_ch 21.1 and 26.6 ps, at the clock-tree stage (122.1 ps in run 04) | 06 |
+| insertion delay, controller included | <= 350 ps | clk_ch 263.4 ps; clk_smp 469.2 ps at SS: **missed** | 06 |
 | SLVT share of cells | <= 35% | 5.8% placed (11.2% synthesized) | 04, `scripts/targets.tcl` |
 | starting utilization | 52% | 52% at floorplan, 53.4% placed | 04 |
 | outline | about 2:1, long side north | core 268.65 x 134.19 um (2.00:1) | 04 |
@@ -69,7 +69,8 @@ Closed in this revision:
 
 Open, each listed in `signoff/pending`:
 
-- clk_smp clock tree: 122.1 ps of skew and 572.2 ps of insertion at SS.
+- clk_smp insertion delay: 469.2 ps at SS against 350 ps (run 06); skew now
+  meets 80 ps at the clock-tree stage, to be confirmed after routing.
 - Detailed routing, GDS and the whole sign-off run (`make signoff`), including
   gate-level simulation, equivalence, DRC, LVS, power and IR drop.
 - Cell count 66,519 against the planned 50,000 with the fewest lanes allowed.

@@ -21,8 +21,10 @@ the north centre and the two header-store macros on the east edge.
 ## Targets and measured results
 
 Each figure names the run that made it; the runs are recorded under `runs/`.
-Run 04 used the RTL of commit ceb6b34 and the flow scripts as committed with
-this table.
+Run 04 used the RTL of commit ceb6b34 and the flow of commit bf5b53e; run 06
+reran its clock-tree step with the clock-root balance now in `flow/post_cts.tcl`.
+Since then the scan_clk feed buffers were renamed (run 05), so the next build
+reruns from global placement.
 
 | target | specification | measured | run |
 |---|---|---|---|

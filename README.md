@@ -40,7 +40,7 @@ reruns from global placement.
 | static IR drop per rail | <= 3% | not measured yet | |
 | capture pulses | two per controller at its period | 2 and 2, 1.034 ns and 1.000 ns apart | 03 |
 | scan | eight chains, each in one domain | 7 x clk_smp (1,068 to 1,072), 1 x clk_ch (1,097) | 02 |
-| throughput | >= 500 samples per kcycle, none lost | 505.2 (workload run, input 1% over nominal) | bench |
+| throughput | >= 500 samples per kcycle, none lost | 505.2 (workload run, input 1% over nominal) | bench, 3c98eb7 |
 | size | about 50,000 cells, 6 to 12 lanes | 66,519 cells with 6 lanes (specification section 11) | 00, 04 |
 | sign-off | SIGNOFF PASS at every level | not run on a routed database; size, structure and crossings pass before routing | 05 |
 
@@ -66,8 +66,8 @@ Closed in this revision:
   fail on a damaged copy.
 - Sign-off's size, structure and crossings checks pass on the globally routed
   netlist (run 05).
-- Detailed routing converges: 17,219, 1,909 and 1,181 violations after its
-  first three iterations (run 04), where the run was stopped for time.
+- Detailed routing was reducing its violations (17,219, 1,909 and 1,181 after
+  its first three iterations, run 04) when it was stopped for time.
 
 Open, each listed in `signoff/pending`:
 

@@ -35,7 +35,12 @@ check       result
 size        66,507 synthesized cells (limit 150,000)
 structure   7 of 7 items, 19 listed unread inputs
 crossings   9 of 9 items in func and capture
+equiv       6 of 6 items in 47 s, with scan_en and test_mode 0
 ==========  ====================================================
+
+The equivalence run compared the globally routed netlist, scan chains
+included, with the synthesized one in functional mode; the scan outputs were
+not compared, as ``[[inserted]]`` states.
 
 Not seen by the check: crossings inside the register file, which takes both
 clocks, and the shift mode, which only shifts chains. The crossing-skew test

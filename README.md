@@ -42,7 +42,7 @@ reruns from global placement.
 | scan | eight chains, each in one domain | 7 x clk_smp (1,068 to 1,072), 1 x clk_ch (1,097) | 02 |
 | throughput | >= 500 samples per kcycle, none lost | 505.2 (workload run, input 1% over nominal) | bench, 3c98eb7 |
 | size | about 50,000 cells, 6 to 12 lanes | 66,519 cells with 6 lanes (specification section 11) | 00, 04 |
-| sign-off | SIGNOFF PASS at every level | not run on a routed database; size, structure and crossings pass before routing | 05 |
+| sign-off | SIGNOFF PASS at every level | not run on a routed database; size, structure, crossings and equiv pass before routing | 05 |
 
 The bench figure comes from `signoff run signoff/gismondine_cr.toml --only
 lock,design,bench,coverage,mutants` on commit 3c98eb7: 11 runs pass in 32 s,
@@ -64,8 +64,8 @@ Closed in this revision:
   clock trees, with setup and hold met at both corners up to global route.
 - Scan shift and capture-pulse simulations of the placed netlist, each seen to
   fail on a damaged copy.
-- Sign-off's size, structure and crossings checks pass on the globally routed
-  netlist (run 05).
+- Sign-off's size, structure, crossings and equivalence checks pass on the
+  globally routed netlist (run 05).
 - Detailed routing was reducing its violations (17,219, 1,909 and 1,181 after
   its first three iterations, run 04) when it was stopped for time.
 

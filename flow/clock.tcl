@@ -21,3 +21,25 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 920 "clock: [llength $::macro_clock_pins] macro clock pins held back from the tree"
+
+# ----------------------------------------------------------------------------
+# Sample clock root
+# ----------------------------------------------------------------------------
+# The sample clock's AO222 select stands at the pin, some 65 um from the
+# tree's centre, and is too weak for that trunk. A BUFx16f beside it takes
+# over the root net.
+set block       [ord::get_db_block]
+set select      [$block findInst smp_clock_controller.clock_select]
+set select_out  [$select findITerm Y]
+set root_net    [$select_out getNet]
+set select_net  [odb::dbNet_create $block smp_clock_select]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] smp_clock_root_buffer]
+$select_out disconnect
+$select_out connect $select_net
+[$root_buffer findITerm A] connect $select_net
+[$root_buffer findITerm Y] connect $root_net
+$select_net setSigType CLOCK
+lassign [$select getLocation] select_x select_y
+$root_buffer setLocation $select_x [expr {$select_y - [[$select getMaster] getHeight]}]
+$root_buffer setPlacementStatus PLACED
+utl::info FLW 924 "clock: [$root_buffer getName] drives [$root_net getName]"

@@ -15,10 +15,11 @@ run    lanes   stage reached   WNS        TNS       hold WNS   overflow  DRC    
 00     8       placement       +9.1 ps    0         +19.7 ps   n/a       n/a    19,388
 04     6       global route    +18.1 ps   0         +15.0 ps   0         1,181  18,559
 06     6       clock trees     +74.4 ps   0         -1.1 ps    n/a       n/a    18,559
+07     6       clock trees     +84.9 ps   0         +3.3 ps    n/a       n/a    18,559
 =====  ======  ==============  =========  ========  =========  ========  =====  ===========
 
 Area is the synthesized area with the 10,216 um2 of macros. Run 00's figures
-use ideal clocks. Run 06 reran only the clock-tree step on run 04's placement; its hold figure
-is shift mode at FF. Run 04's DRC figure is the detailed router's violation count
+use ideal clocks. Runs 06 and 07 reran only the clock-tree step on run 04's placement; their
+hold figures are shift mode at FF (func and capture: +10.7 and +8.7 ps). Run 04's DRC figure is the detailed router's violation count
 after its third iteration, where the run was stopped. The other records are the model's detection study (run 01)
 and the project's own checks on the run 04 placement (runs 02 and 03).

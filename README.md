@@ -21,8 +21,9 @@ the north centre and the two header-store macros on the east edge.
 ## Targets and measured results
 
 Each figure names the run that made it; the runs are recorded under `runs/`.
-Run 04 used the RTL of commit ceb6b34 and the flow of commit bf5b53e; run 06
-reran its clock-tree step with the clock-root balance now in `flow/post_cts.tcl`.
+Run 04 used the RTL of commit ceb6b34 and the flow of commit bf5b53e; runs 06
+and 07 reran its clock-tree step with the clock-root balance, root buffer and
+cluster settings now in `flow/`.
 Since then the scan_clk feed buffers were renamed (run 05), so the next build
 reruns from global placement.
 
@@ -31,8 +32,8 @@ reruns from global placement.
 | clock | clk_smp 967.68 MHz (1.0334 ns), clk_ch 1.0 GHz | both applied in every run | 04 |
 | setup, SS with OCV | slack >= 0 | +74.4 ps after clock trees (func and capture), +18.1 ps after global route (flow constraints) | 04 |
 | hold, SS and FF | slack >= 0 | +15.0 ps (FF) and +32.3 ps (SS) after global route (flow constraints) | 04 |
-| skew per domain, controller included | <= 80 ps | clk_smp 63.6 ps (SS) and 56.4 ps (FF), clk_ch 21.1 and 26.6 ps, at the clock-tree stage (122.1 ps in run 04) | 06 |
-| insertion delay, controller included | <= 350 ps | clk_ch 263.4 ps; clk_smp 469.2 ps at SS: **missed** | 06 |
+| skew per domain, controller included | <= 80 ps | clk_smp 60.2 ps (SS) and 47.8 ps (FF), clk_ch 16.9 and 23.3 ps, at the clock-tree stage (122.1 ps in run 04) | 07 |
+| insertion delay, controller included | <= 350 ps | clk_ch 245.2 ps; clk_smp 407.2 ps at SS (572.2 in run 04): **missed** | 07 |
 | SLVT share of cells | <= 35% | 5.8% placed (11.2% synthesized) | 04, `scripts/targets.tcl` |
 | starting utilization | 52% | 52% at floorplan, 53.4% placed | 04 |
 | outline | about 2:1, long side north | core 268.65 x 134.19 um (2.00:1) | 04 |
@@ -71,8 +72,9 @@ Closed in this revision:
 
 Open, each listed in `signoff/pending`:
 
-- clk_smp insertion delay: 469.2 ps at SS against 350 ps (run 06); skew now
-  meets 80 ps at the clock-tree stage, to be confirmed after routing.
+- clk_smp insertion delay: 407.2 ps at SS against 350 ps after two attempts
+  (runs 06 and 07); skew meets 80 ps at the clock-tree stage, to be confirmed
+  after routing.
 - Detailed routing, GDS and the whole sign-off run (`make signoff`), including
   gate-level simulation, equivalence, DRC, LVS, power and IR drop.
 - Cell count 66,519 against the planned 50,000 with the fewest lanes allowed.

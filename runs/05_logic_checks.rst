@@ -42,6 +42,28 @@ The equivalence run compared the globally routed netlist, scan chains
 included, with the synthesized one in functional mode; the scan outputs were
 not compared, as ``[[inserted]]`` states.
 
+The ``rtl`` check, which matches the netlist's registers with the RTL's, failed
+after 309 s.
+
+.. code-block:: text
+
+   FAIL  rtl  4 of 6 items passed
+         fail registers: 742 of 8768 registers' next states differ from the RTL:
+              pipeline.autocorrelator.history.pin_addr[1][0], ...
+         fail macros: 20 of 1287 macro inputs differ from the RTL:
+              pipeline.autocorrelator.history.g_macro[4].memory.macro/addr_in[3], ...
+         note: 297 registers of the RTL have no partner
+         note: 212 registers of the final netlist have no partner
+
+Of its 1,271 unproved points, most are registers without a partner: 174 in the
+tracking loop's multiplier, 139 and 100 in the history store, 39 in each lane.
+The differing ones lie downstream of those. The likely cause is registers that
+synthesis merged or renamed, so that the check compares mismatched pairs; the
+synthesized netlist is not suspected, because equivalence with it passes and
+the RTL bench passes. This has not been shown. The next step is synthesis
+that keeps flip-flop names (splitnets and renaming before the flip-flop
+mapping), or a ``[[retimed]]`` list, and a gate-level run of the bench.
+
 Not seen by the check: crossings inside the register file, which takes both
 clocks, and the shift mode, which only shifts chains. The crossing-skew test
 and the testbench's reset runs cover the buffer's behaviour.

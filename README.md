@@ -78,6 +78,8 @@ Open, each listed in `signoff/pending`:
 - Detailed routing, GDS and the whole sign-off run (`make signoff`), including
   gate-level simulation, equivalence, DRC, LVS, power and IR drop.
 - Cell count 66,519 against the planned 50,000 with the fewest lanes allowed.
+- Sign-off's rtl check fails on the globally routed netlist (742 of 8,768
+  registers differ, many unmatched); not yet diagnosed (run 05).
 
 ## Tools
 

@@ -23,7 +23,7 @@ ORFS         = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 OPENROAD     = openroad -no_splash -no_init -threads $(NUM_CORES) -exit
 STAGE_ENV    = WORK=$(WORK) RESULTS=$(RESULTS) FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: all synth floorplan global_place place cts global_route route final pictures \
+.PHONY: all synth floorplan global_place place cts global_route route eco final views pictures \
         ci-place check-floorplan check-floorplan-fault test signoff clean FORCE
 all: final
 
@@ -43,6 +43,7 @@ PLACE_IN     = flow/place.mk
 CTS_IN       = flow/cts.mk flow/clock.tcl flow/post_cts.tcl
 GROUTE_IN    = flow/route.mk flow/global_route.tcl
 ROUTE_IN     = flow/route.mk
+ECO_IN       = flow/eco.tcl flow/views.tcl
 FINAL_IN     = flow/final.mk flow/final.tcl
 
 define content_hash
@@ -65,8 +66,10 @@ $(STAMPS)/global_route.hash: $(STAMPS)/cts.hash FORCE
 	$(call content_hash,cts,$(GROUTE_IN))
 $(STAMPS)/route.hash: $(STAMPS)/global_route.hash FORCE
 	$(call content_hash,global_route,$(ROUTE_IN))
-$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
-	$(call content_hash,route,$(FINAL_IN))
+$(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
+	$(call content_hash,route,$(ECO_IN))
+$(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
+	$(call content_hash,eco,$(FINAL_IN))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -118,11 +121,38 @@ $(WORK)/route.odb: $(STAMPS)/route.hash | $(WORK)/global_route.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
+# Timing repair on the routed database; the finishing stage reads its result
+eco: $(WORK)/eco.odb
+$(WORK)/eco.odb: $(STAMPS)/eco.hash | $(WORK)/route.odb
+	$(STAGE_ENV) DONT_USE="$(DONT_USE)" $(OPENROAD) flow/eco.tcl > $(WORK)/eco.log 2>&1 || { tail -20 $(WORK)/eco.log; exit 1; }
+	grep -E '^eco |FLW-096' $(WORK)/eco.log
+	cp $@ $(RESULTS)/5_route.odb
+
 final: $(WORK)/final.odb
-$(WORK)/final.odb: $(STAMPS)/final.hash | $(WORK)/route.odb
+$(WORK)/final.odb: $(STAMPS)/final.hash | $(WORK)/eco.odb
 	$(ORFS) do-finish do-gds
 	cp $(RESULTS)/6_final.odb $@
 	$(call stage_report,final)
+
+# Hand-off views: GDS, abstract LEF, netlist, parasitics, a timing view per
+# corner and the constraints per mode, each in a session of its own
+VIEWS        = $(WORK)/views
+views: $(WORK)/final.odb
+	mkdir -p $(VIEWS)
+	@status=0; \
+	for job in "VIEW=layout" "VIEW=lib CORNER=slow" "VIEW=lib CORNER=fast" \
+	           "VIEW=sdc MODE=func" "VIEW=sdc MODE=shift" "VIEW=sdc MODE=capture"; do \
+	  name=$$(echo $$job | tr ' =' '__'); \
+	  env $$job VIEWS=$(VIEWS) $(STAGE_ENV) openroad -no_splash -no_init -threads 2 -exit \
+	    flow/handoff.tcl > $(VIEWS)/$$name.log 2>&1 & \
+	  eval "pid_$$name=$$!"; \
+	done; \
+	for job in "VIEW=layout" "VIEW=lib CORNER=slow" "VIEW=lib CORNER=fast" \
+	           "VIEW=sdc MODE=func" "VIEW=sdc MODE=shift" "VIEW=sdc MODE=capture"; do \
+	  name=$$(echo $$job | tr ' =' '__'); \
+	  eval "wait \$$pid_$$name" || { echo "views: $$job failed, log $(VIEWS)/$$name.log"; status=1; }; \
+	done; \
+	ls -l $(VIEWS) | grep -v '\.log$$'; exit $$status
 
 # Layout pictures of the placed and, once it exists, the routed design
 PYTHON_EXE  ?= python3
@@ -171,13 +201,9 @@ test:
 # Sign-off: every stage from the committed files, then signoff and own checks
 # ----------------------------------------------------------------------------
 SIGNOFF_OUT  = build/signoff/full
-signoff: final
+signoff: final views
 	-signoff run signoff/gismondine_cr.toml --out $(SIGNOFF_OUT) -j 12 | tee build/signoff_run.log
-	ODB=$(WORK)/final.odb $(OPENROAD) scripts/targets.tcl
-	scripts/four_state.sh $(WORK)/final.odb
-	scripts/capture_pulse.sh $(WORK)/final.odb
-	scripts/scan_shift.sh $(WORK)/final.odb
-	scripts/crossing_skew.sh
+	$(STAGE_ENV) scripts/signoff_checks.sh
 	tail -n 1 build/signoff_run.log | grep -q '^SIGNOFF PASS'
 
 clean:

@@ -2,8 +2,12 @@
 # environment.sdc : port drivers, loads and OCV derates
 # ============================================================================
 
-# Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers and loads. The session that writes the block's timing view sets
+# ::timing_view and leaves the driver out, since the model would count its
+# delay into every arc from an input.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 

@@ -37,7 +37,10 @@ channelizer input and the timing-recovery output interleaved bit by bit, and
 the two clock pins at its centre. The register port, test and reset pins lie on
 the west edge. Signal pins are on M4 (west) and M5 (north). The block uses M1 to
 M7 for signals; M8 and M9 carry its power straps, which the chip's bumps feed
-directly.
+directly. The block's origin goes on a point of the chip's 50 um bump
+lattice, so that its eight VDD and seven VSS bumps stand over its M9 strap
+pairs (specification, section 10); placed elsewhere, its drop figure no longer
+holds.
 
 3 Clocks and resets
 ===================

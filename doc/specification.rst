@@ -618,7 +618,16 @@ trees must reach the whole row of port registers within the port-skew window.
 Skew is at most 80 ps per domain and insertion delay at most 350 ps, controller
 included. Signals route on M1 to M7. The grid uses M1 and M2 rails, M5 and M6
 straps over the core and the macros, and M8 and M9 straps fed from the chip's
-bumps. Static IR drop stays within 3% per rail, with 3 mW per 256x64 macro and
+bumps. The chip's core bumps stand on a 50 um lattice, VDD and VSS alternating
+like a chessboard, and the block is placed with its origin on a lattice point,
+so that its bumps stand at x = 25 + 50 i and y = 25 + 50 j um (i from 0 to 4, j
+from 0 to 2): eight VDD bumps where i + j is even and seven VSS bumps where it
+is odd, each with a 16 um pad. The M9 straps come in VSS and VDD pairs every
+25 um, one pair beside each bump column (VSS centred 2.4 um west of it, VDD
+0.8 um east) and one halfway between two, so that both rails' straps pass
+under every pad; the drop analysis feeds each rail on
+its strap under each of its pads, at the pad's centre and 6 um above and
+below. Static IR drop stays within 3% per rail, with 3 mW per 256x64 macro and
 for the register file, and 5 mW per 256x128 macro and for the 64x256. SLVT cells
 are at most 35% of cells.
 

@@ -33,7 +33,7 @@ set select      [$block findInst smp_clock_controller.clock_select]
 set select_out  [$select findITerm Y]
 set root_net    [$select_out getNet]
 set select_net  [odb::dbNet_create $block smp_clock_select]
-set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] smp_clock_root_buffer]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] smp_clock_root_buffer]
 $select_out disconnect
 $select_out connect $select_net
 [$root_buffer findITerm A] connect $select_net
@@ -43,3 +43,19 @@ lassign [$select getLocation] select_x select_y
 $root_buffer setLocation $select_x [expr {$select_y - [[$select getMaster] getHeight]}]
 $root_buffer setPlacementStatus PLACED
 utl::info FLW 924 "clock: [$root_buffer getName] drives [$root_net getName]"
+
+# ----------------------------------------------------------------------------
+# Threshold voltage of the clock path
+# ----------------------------------------------------------------------------
+# The controllers' clock selects and every clock gate are kit cells
+# instantiated in RVT. On the clock path they take their SLVT twins, of the
+# same footprint and function, as do the tree's buffers (cts.mk).
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(ICGx1|AO222x2)_ASAP7_75t_R$} $master -> base]} continue
+  if {$base eq "AO222x2" && ![string match *clock_select [$inst getName]]} continue
+  $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  incr swapped
+}
+utl::info FLW 925 "clock: $swapped clock selects and gates in SLVT"

@@ -8,7 +8,9 @@
 export PRE_CTS_TCL            = flow/clock.tcl
 export POST_CTS_TCL           = flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# SLVT buffers: the tree in LVT gave 407 ps of insertion at SS on clk_smp
+# against 350 (run 07).
+export CTS_BUF_LIST           = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE       = 30
 export CTS_CLUSTER_DIAMETER   = 60
 

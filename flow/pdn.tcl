@@ -21,7 +21,18 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 4.0
+
+# The chip's bumps stand on a 50 um lattice from the block's origin, VDD and
+# VSS alternating like a chessboard (specification, section 10). The offset
+# puts the first strap's centre, VSS, 2.4 um west of a bump column, and its
+# VDD partner follows 3.2 um east, so that both rails' straps pass under
+# every 16 um pad of that column; the pairs halfway between the columns carry
+# current along the die.
+set bump_pitch 50.0
+set block      [ord::get_db_block]
+set core_left  [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron])}]
+set m9_offset  [expr {fmod($bump_pitch / 2 - 2.4 - $core_left + 100 * $bump_pitch, $bump_pitch / 2)}]
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

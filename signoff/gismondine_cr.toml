@@ -100,3 +100,34 @@ names  = ["reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "r
           "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
           "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has a writable bit above bit 12; the port keeps the 32-bit width of the register interface"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Feed points at the chip's bumps (specification, section 10): a 50 um lattice
+# from the block's origin, bump (i, j) at x = 25 + 50 i, y = 25 + 50 j, VDD
+# where i + j is even and VSS where it is odd. Each 16 um pad lands on its
+# rail's M9 strap of the pair beside its column (VSS centred 2.4 um west of
+# it, VDD 0.8 um east, as flow/pdn.tcl sets them), fed at the pad's centre and
+# 6 um above and below.
+
+[power]
+sources.VDD = [
+  ["M9", 25.8, 19.0], ["M9", 25.8, 25.0], ["M9", 25.8, 31.0],
+  ["M9", 25.8, 119.0], ["M9", 25.8, 125.0], ["M9", 25.8, 131.0],
+  ["M9", 75.8, 69.0], ["M9", 75.8, 75.0], ["M9", 75.8, 81.0],
+  ["M9", 125.8, 19.0], ["M9", 125.8, 25.0], ["M9", 125.8, 31.0],
+  ["M9", 125.8, 119.0], ["M9", 125.8, 125.0], ["M9", 125.8, 131.0],
+  ["M9", 175.8, 69.0], ["M9", 175.8, 75.0], ["M9", 175.8, 81.0],
+  ["M9", 225.8, 19.0], ["M9", 225.8, 25.0], ["M9", 225.8, 31.0],
+  ["M9", 225.8, 119.0], ["M9", 225.8, 125.0], ["M9", 225.8, 131.0],
+]
+sources.VSS = [
+  ["M9", 22.6, 69.0], ["M9", 22.6, 75.0], ["M9", 22.6, 81.0],
+  ["M9", 72.6, 19.0], ["M9", 72.6, 25.0], ["M9", 72.6, 31.0],
+  ["M9", 72.6, 119.0], ["M9", 72.6, 125.0], ["M9", 72.6, 131.0],
+  ["M9", 122.6, 69.0], ["M9", 122.6, 75.0], ["M9", 122.6, 81.0],
+  ["M9", 172.6, 19.0], ["M9", 172.6, 25.0], ["M9", 172.6, 31.0],
+  ["M9", 172.6, 119.0], ["M9", 172.6, 125.0], ["M9", 172.6, 131.0],
+  ["M9", 222.6, 69.0], ["M9", 222.6, 75.0], ["M9", 222.6, 81.0],
+]

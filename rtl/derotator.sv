@@ -24,18 +24,18 @@ module derotator (
 
     logic [2*DIGITS-1:0][WIDTH-1:0] rows_i;
     logic [2*DIGITS-1:0][WIDTH-1:0] rows_q;
-    logic [WIDTH-1:0] first_i [4];
-    logic [WIDTH-1:0] first_q [4];
-    logic [WIDTH-1:0] second_i [2];
-    logic [WIDTH-1:0] second_q [2];
-    logic [WIDTH-1:0] pair_i [2];
-    logic [WIDTH-1:0] pair_q [2];
-    logic [15:0]      high_i [2];
-    logic [15:0]      high_q [2];
-    logic             carry_i;
-    logic             carry_q;
-    logic [10:0]      low_i;
-    logic [10:0]      low_q;
+    logic [WIDTH-1:0]               first_i [4];
+    logic [WIDTH-1:0]               first_q [4];
+    logic [WIDTH-1:0]               second_i [2];
+    logic [WIDTH-1:0]               second_q [2];
+    logic [1:0][WIDTH-1:0]          pair_i;
+    logic [1:0][WIDTH-1:0]          pair_q;
+    logic [15:0]                    high_i [2];
+    logic [15:0]                    high_q [2];
+    logic                           carry_i;
+    logic                           carry_q;
+    logic [10:0]                    low_i;
+    logic [10:0]                    low_q;
 
     // Booth radix-4 row: factor times the digit of magnitude bits
     // {2k+1, 2k, 2k-1}, the factor's sign folded into the selection

@@ -21,23 +21,23 @@ module slot_scheduler (
     output logic        lost_event
 );
 
-    logic [61:0] entry_old;
-    logic [61:0] entry_young;
-    logic [1:0]  entry_count;
-    logic        select_phase;
-    logic        count_phase;
-    logic        old_fits;
-    logic        young_fits;
-    logic        take_old;
-    logic        take_young;
-    logic        take;
-    logic [61:0] taken;
-    logic        push;
-    logic [1:0]  count_after_take;
-    logic [61:0] old_after_take;
-    logic [9:0]  symbol_count [32];
-    logic [31:0] force_flag;
-    logic [31:0] force_clear;
+    logic [61:0]      entry_old;
+    logic [61:0]      entry_young;
+    logic [1:0]       entry_count;
+    logic             select_phase;
+    logic             count_phase;
+    logic             old_fits;
+    logic             young_fits;
+    logic             take_old;
+    logic             take_young;
+    logic             take;
+    logic [61:0]      taken;
+    logic             push;
+    logic [1:0]       count_after_take;
+    logic [61:0]      old_after_take;
+    logic [31:0][9:0] symbol_count;
+    logic [31:0]      force_flag;
+    logic [31:0]      force_clear;
 
     // Slot grid
     always_ff @(posedge clk) begin

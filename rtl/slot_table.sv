@@ -29,20 +29,20 @@ module slot_table (
     output logic [3:0] slot_busy
 );
 
-    logic [3:0]  busy;
-    logic [3:0]  ready;
-    logic [3:0]  cancel_pending;
-    logic [4:0]  owner [4];
-    logic [12:0] watchdog [4];
-    logic [5:0]  step [4];
-    logic [2:0]  phase [4];
-    logic [3:0]  claimable;
-    logic [3:0]  claim_hit;
-    logic [3:0]  release_hit;
-    logic [3:0]  owner_seen;
-    logic [3:0]  expired;
-    logic [3:0]  cancel_hit;
-    logic [1:0]  cancel_next;
+    logic [3:0]       busy;
+    logic [3:0]       ready;
+    logic [3:0]       cancel_pending;
+    logic [3:0][4:0]  owner;
+    logic [3:0][12:0] watchdog;
+    logic [3:0][5:0]  step;
+    logic [3:0][2:0]  phase;
+    logic [3:0]       claimable;
+    logic [3:0]       claim_hit;
+    logic [3:0]       release_hit;
+    logic [3:0]       owner_seen;
+    logic [3:0]       expired;
+    logic [3:0]       cancel_hit;
+    logic [1:0]       cancel_next;
 
     assign slot_busy = busy;
 

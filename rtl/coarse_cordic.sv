@@ -48,26 +48,15 @@ module coarse_cordic (
     assign rotate_down = !y_in[17];
     assign active      = count_in < ITERATIONS;
 
-    // Arctangent table in 2^-16 cycle
-    always_comb begin
-        case (count_in)
-            4'd0    : table_angle = 16'd8192;
-            4'd1    : table_angle = 16'd4836;
-            4'd2    : table_angle = 16'd2555;
-            4'd3    : table_angle = 16'd1297;
-            4'd4    : table_angle = 16'd651;
-            4'd5    : table_angle = 16'd326;
-            4'd6    : table_angle = 16'd163;
-            4'd7    : table_angle = 16'd81;
-            4'd8    : table_angle = 16'd41;
-            4'd9    : table_angle = 16'd20;
-            4'd10   : table_angle = 16'd10;
-            4'd11   : table_angle = 16'd5;
-            4'd12   : table_angle = 16'd3;
-            4'd13   : table_angle = 16'd1;
-            default : table_angle = 16'd0;
-        endcase
-    end
+    // Arctangent table in 2^-16 cycle, iteration 15 first
+    localparam logic [15:0][15:0] ARCTANGENT = {
+        16'd0,    16'd0,    16'd1,    16'd3,
+        16'd5,    16'd10,   16'd20,   16'd41,
+        16'd81,   16'd163,  16'd326,  16'd651,
+        16'd1297, 16'd2555, 16'd4836, 16'd8192
+    };
+
+    assign table_angle = ARCTANGENT[count_in];
 
     // Shift stage
     always_ff @(posedge clk) begin

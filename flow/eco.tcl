@@ -37,7 +37,7 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 &&
     [dict get $before slew] == 0 && [dict get $before cap] == 0} {
   utl::info FLW 960 "eco: nothing to repair"
   write_db $::env(WORK)/eco.odb
-  return
+  exit
 }
 
 # ----------------------------------------------------------------------------

@@ -20,7 +20,7 @@ if {$view eq "layout"} {
   file copy -force $::env(RESULTS)/6_final.spef $out/gismondine_cr.spef
   file copy -force $::env(RESULTS)/6_final.gds $out/gismondine_cr.gds
   utl::info FLW 950 "views: abstract, netlist, parasitics and GDS written"
-  return
+  exit
 }
 
 source flow/views.tcl
@@ -37,7 +37,7 @@ if {$view eq "sdc"} {
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $out/gismondine_cr_$mode.sdc
   utl::info FLW 951 "views: $mode constraints written"
-  return
+  exit
 }
 
 # Timing view in mission mode. The ports' driving cell is left out
@@ -46,5 +46,5 @@ if {$view eq "sdc"} {
 set ::timing_view 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-write_timing_model -library_name gismondine_cr_$corner -corner $corner $out/gismondine_cr_$corner.lib
+write_timing_model -library_name gismondine_cr_$corner -cell_name gismondine_cr $out/gismondine_cr_$corner.lib
 utl::info FLW 952 "views: timing model at the $corner corner written"

@@ -655,3 +655,15 @@ that meet the clock without a long adder. Six lanes, the smallest count the
 specification accepts, come nearest the planned 50,000 cells, so LANES is 6.
 The six-lane design synthesizes to 66,519 cells, with 11.2% SLVT. Nothing was
 padded or cut to reach a size.
+
+12 RTL freeze
+=============
+
+The RTL is frozen. The last change keeps every register array packed and
+every table a packed constant, so that synthesis neither infers memories nor
+merges a table's output register into a read port, and each flip-flop keeps
+its RTL name. Without it, sign-off's comparison of the netlist with the RTL
+could not pair about 670 registers. The frozen RTL synthesizes to 67,855
+cells (18,664 um2 of standard cells). From here on the block changes through
+its flow scripts only; a change of function would be an ECO on the routed
+database, with its own sign-off configuration.

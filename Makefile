@@ -188,7 +188,9 @@ check-floorplan:
 # The floorplan check must fail on a damaged copy of the database
 check-floorplan-fault:
 	ODB=$(ODB) FAULTY=$(WORK)/floorplan_fault.odb $(OPENROAD) tests/cases/floorplan_fault.tcl
-	! $(MAKE) --no-print-directory check-floorplan ODB=$(WORK)/floorplan_fault.odb
+	! $(MAKE) --no-print-directory check-floorplan ODB=$(WORK)/floorplan_fault.odb > $(WORK)/floorplan_fault.log 2>&1
+	cat $(WORK)/floorplan_fault.log
+	grep -q '^FAIL: ' $(WORK)/floorplan_fault.log
 
 # ----------------------------------------------------------------------------
 # Test: what CI runs

@@ -49,14 +49,14 @@ module coarse_cordic (
     assign active      = count_in < ITERATIONS;
 
     // Arctangent table in 2^-16 cycle, iteration 15 first
-    localparam logic [15:0][15:0] ARCTANGENT = {
+    localparam logic [255:0] ARCTANGENT = {
         16'd0,    16'd0,    16'd1,    16'd3,
         16'd5,    16'd10,   16'd20,   16'd41,
         16'd81,   16'd163,  16'd326,  16'd651,
         16'd1297, 16'd2555, 16'd4836, 16'd8192
     };
 
-    assign table_angle = ARCTANGENT[count_in];
+    assign table_angle = ARCTANGENT[16 * count_in +: 16];
 
     // Shift stage
     always_ff @(posedge clk) begin

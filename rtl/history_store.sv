@@ -30,6 +30,8 @@ module history_store (
     logic [9:0]           held_count;
     logic [TAPS-1:0][9:0] position;
     logic [2:0]           tap_macro [TAPS];
+    logic [2:0]           tap_row [TAPS];
+    logic [3:0]           tap_nibble [TAPS];
     logic [1:0]           tap_cycle [TAPS];
     logic [2:0]           write_macro;
     logic [7:0]           access_enable [3];
@@ -93,10 +95,13 @@ module history_store (
     // goes to the middle cycle.
     assign write_macro = held_count[9:7];
 
+    for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
+        assign tap_macro[tap]  = position[tap][9:7];
+        assign tap_row[tap]    = position[tap][6:4];
+        assign tap_nibble[tap] = position[tap][3:0];
+    end
+
     always_comb begin
-        for (int tap = 0; tap < TAPS; tap++) begin
-            tap_macro[tap] = position[tap][9:7];
-        end
         for (int tap = 0; tap < TAPS; tap++) begin
             tap_cycle[tap] = 2'd0;
             for (int earlier = 0; earlier < tap; earlier++) begin
@@ -119,8 +124,8 @@ module history_store (
                 for (int tap = 0; tap < TAPS; tap++) begin
                     if (tap_macro[tap] == 3'(macro) && tap_cycle[tap] == 2'(cycle)) begin
                         access_enable[cycle][macro] = held_valid;
-                        access_row[cycle][macro]    = access_row[cycle][macro] | position[tap][6:4];
-                        access_nibble[cycle][macro] = access_nibble[cycle][macro] | position[tap][3:0];
+                        access_row[cycle][macro]    = access_row[cycle][macro] | tap_row[tap];
+                        access_nibble[cycle][macro] = access_nibble[cycle][macro] | tap_nibble[tap];
                     end
                 end
             end

@@ -13,7 +13,7 @@ module lane_sincos_table (
     logic [15:0] entry;
 
     // First quadrant, offset 63 first, the others follow by swap and sign
-    localparam logic [63:0][15:0] FIRST_QUADRANT = {
+    localparam logic [1023:0] FIRST_QUADRANT = {
         {8'd6  , 8'd255},
         {8'd13 , 8'd255},
         {8'd19 , 8'd254},
@@ -80,7 +80,7 @@ module lane_sincos_table (
         {8'd255, 8'd0  }
     };
 
-    assign entry = FIRST_QUADRANT[angle[5:0]];
+    assign entry = FIRST_QUADRANT[16 * angle[5:0] +: 16];
 
     assign cos_magnitude = angle[6] ? entry[7:0] : entry[15:8];
     assign sin_magnitude = angle[6] ? entry[15:8] : entry[7:0];

@@ -24,7 +24,7 @@ module nco_sincos_table (
     assign sin_negative  = index[9];
 
     // First quadrant, offset 255 first
-    localparam logic [255:0][21:0] FIRST_QUADRANT = {
+    localparam logic [5631:0] FIRST_QUADRANT = {
         {11'd13  , 11'd2047},
         {11'd25  , 11'd2047},
         {11'd38  , 11'd2047},
@@ -283,6 +283,6 @@ module nco_sincos_table (
         {11'd2047, 11'd0   }
     };
 
-    assign entry = FIRST_QUADRANT[index[7:0]];
+    assign entry = FIRST_QUADRANT[22 * index[7:0] +: 22];
 
 endmodule

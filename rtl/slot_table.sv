@@ -47,11 +47,9 @@ module slot_table (
     assign slot_busy = busy;
 
     // Ownership check
-    always_comb begin
-        for (int slot = 0; slot < 4; slot++) begin
-            slot_owned[slot] = busy[slot] && owner[slot] == check_channel;
-            expired[slot]    = busy[slot] && watchdog[slot][12];
-        end
+    for (genvar slot = 0; slot < 4; slot++) begin : g_check
+        assign slot_owned[slot] = busy[slot] && owner[slot] == check_channel;
+        assign expired[slot]    = busy[slot] && watchdog[slot][12];
     end
 
     // Lowest free slot

@@ -52,7 +52,7 @@ def module_text():
         "    logic [15:0] entry;",
         "",
         "    // First quadrant, offset 63 first, the others follow by swap and sign",
-        f"    localparam logic [{quarter - 1}:0][15:0] FIRST_QUADRANT = {{",
+        f"    localparam logic [{16 * quarter - 1}:0] FIRST_QUADRANT = {{",
     ]
     for offset in reversed(range(quarter)):
         separator = "," if offset else ""
@@ -60,7 +60,7 @@ def module_text():
     lines += [
         "    };",
         "",
-        "    assign entry = FIRST_QUADRANT[angle[5:0]];",
+        "    assign entry = FIRST_QUADRANT[16 * angle[5:0] +: 16];",
         "",
         "    assign cos_magnitude = angle[6] ? entry[7:0] : entry[15:8];",
         "    assign sin_magnitude = angle[6] ? entry[15:8] : entry[7:0];",

@@ -82,7 +82,7 @@ def module_text():
         "    assign sin_negative  = index[9];",
         "",
         "    // First quadrant, offset 255 first",
-        f"    localparam logic [{QUARTER - 1}:0][21:0] FIRST_QUADRANT = {{",
+        f"    localparam logic [{22 * QUARTER - 1}:0] FIRST_QUADRANT = {{",
     ]
     for offset in reversed(range(QUARTER)):
         near = abs(cos10(offset))
@@ -92,7 +92,7 @@ def module_text():
     lines += [
         "    };",
         "",
-        "    assign entry = FIRST_QUADRANT[index[7:0]];",
+        "    assign entry = FIRST_QUADRANT[22 * index[7:0] +: 22];",
         "",
         "endmodule",
         "",

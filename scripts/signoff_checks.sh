@@ -34,8 +34,14 @@ step() {
   fi
 }
 
-must_fail() {
-  ! ( eval "$*" )
+# The fault must fail with the failure it should cause
+must_fail_with() {
+  local message=$1 output status
+  shift
+  output=$( ( eval "$*" ) 2>&1 )
+  status=$?
+  echo "$output"
+  [ $status -ne 0 ] && grep -qF -- "$message" <<< "$output"
 }
 
 openroad_run() {
@@ -54,7 +60,8 @@ for mode in func capture; do
 done
 step clock-fault "mkdir -p build/clock_fault && ODB=$final FAULTY=build/clock_fault/faulty.odb \
   openroad_run tests/cases/clock_fault.tcl && \
-  must_fail ODB=build/clock_fault/faulty.odb CORNER=slow MODE=func openroad_run scripts/clock_targets.tcl"
+  must_fail_with 'FAIL clk_smp: insertion' ODB=build/clock_fault/faulty.odb CORNER=slow MODE=func \
+    openroad_run scripts/clock_targets.tcl"
 
 # ----------------------------------------------------------------------------
 # Simulations of the final netlist

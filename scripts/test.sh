@@ -39,8 +39,14 @@ step() {
 }
 
 # A check seen to fail on its bad input passes here only when it fails
-must_fail() {
-  ! ( eval "$*" )
+# and prints the failure that the fault should cause, not a build error
+must_fail_with() {
+  local message=$1 output status
+  shift
+  output=$( ( eval "$*" ) 2>&1 )
+  status=$?
+  echo "$output"
+  [ $status -ne 0 ] && grep -qF -- "$message" <<< "$output"
 }
 
 # signoff passes with exit 0 and a PASS, OPEN or PARTIAL verdict
@@ -63,9 +69,9 @@ function_pid=$!
 
 step model "python3 -m pytest -q model/"
 step four-state "scripts/four_state.sh rtl"
-step four-state-fault "must_fail FOUR_STATE_WORK=build/four_state_fault scripts/four_state.sh rtl +skip_reset"
+step four-state-fault "must_fail_with 'unknown control output' FOUR_STATE_WORK=build/four_state_fault scripts/four_state.sh rtl +skip_reset"
 step crossing-skew "scripts/crossing_skew.sh"
-step crossing-skew-fault "must_fail scripts/crossing_skew.sh +handshake_extra=5"
+step crossing-skew-fault "must_fail_with 'entries out of order or stale' scripts/crossing_skew.sh +handshake_extra=5"
 
 # ----------------------------------------------------------------------------
 # Flow through global placement and its checks
@@ -78,11 +84,11 @@ step floorplan-fault "$make_cmd --no-print-directory check-floorplan-fault WORK=
 step targets "ODB=$placed openroad -no_splash -no_init -exit scripts/targets.tcl"
 step targets-fault "mkdir -p build/slvt_fault && ODB=$placed FAULTY=build/slvt_fault/faulty.odb \
   openroad -no_splash -no_init -exit tests/cases/slvt_fault.tcl && \
-  must_fail ODB=build/slvt_fault/faulty.odb openroad -no_splash -no_init -exit scripts/targets.tcl"
+  must_fail_with 'TARGETS FAIL: SLVT share' ODB=build/slvt_fault/faulty.odb openroad -no_splash -no_init -exit scripts/targets.tcl"
 step capture-pulse "scripts/capture_pulse.sh $placed"
 step capture-pulse-fault "mkdir -p build/capture_fault && ODB=$placed FAULTY=build/capture_fault/faulty.odb \
   openroad -no_splash -no_init -exit tests/cases/capture_fault.tcl && \
-  must_fail CAPTURE_WORK=build/capture_fault scripts/capture_pulse.sh build/capture_fault/faulty.odb"
+  must_fail_with 'windows wrong' CAPTURE_WORK=build/capture_fault scripts/capture_pulse.sh build/capture_fault/faulty.odb"
 
 # Both scan runs side by side, about eight minutes each
 scan_started=$(date +%s)
@@ -90,7 +96,7 @@ scan_started=$(date +%s)
 scan_pid=$!
 ( mkdir -p build/scan_fault && ODB=$placed FAULTY=build/scan_fault/faulty.odb \
     openroad -no_splash -no_init -exit tests/cases/scan_fault.tcl && \
-  ! SCAN_WORK=build/scan_fault scripts/scan_shift.sh build/scan_fault/faulty.odb ) \
+  must_fail_with 'chain lengths add up to' SCAN_WORK=build/scan_fault scripts/scan_shift.sh build/scan_fault/faulty.odb ) \
   > "$out/scan-shift-fault.log" 2>&1 &
 scan_fault_pid=$!
 wait $scan_pid

@@ -64,6 +64,23 @@ step clock-fault "mkdir -p build/clock_fault && ODB=$final FAULTY=build/clock_fa
     openroad_run scripts/clock_targets.tcl"
 
 # ----------------------------------------------------------------------------
+# Capture mode: every functional endpoint timed, exceptions counted
+# ----------------------------------------------------------------------------
+sdc_commands() {
+  local file=$1 line
+  while IFS= read -r line; do
+    if [[ $line =~ ^source\ (constraints/[a-z_]+\.sdc) ]]; then
+      sdc_commands "${BASH_REMATCH[1]}"
+    elif [[ $line =~ ^set_(false_path|multicycle_path|max_delay|min_delay) ]]; then
+      echo "$file: $line"
+    fi
+  done < "$file"
+}
+step constrained-capture "MODE=capture ODB=$final openroad_run scripts/check_placed.tcl"
+step exceptions-capture "test -f constraints/capture.sdc && sdc_commands constraints/capture.sdc > $out/exceptions_capture.txt; \
+  cat $out/exceptions_capture.txt; echo \"\$(wc -l < $out/exceptions_capture.txt) exception commands in capture mode\""
+
+# ----------------------------------------------------------------------------
 # Simulations of the final netlist
 # ----------------------------------------------------------------------------
 step four-state "scripts/four_state.sh $final"

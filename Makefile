@@ -44,7 +44,7 @@ CTS_IN       = flow/cts.mk flow/clock.tcl flow/post_cts.tcl
 GROUTE_IN    = flow/route.mk flow/global_route.tcl
 ROUTE_IN     = flow/route.mk
 ECO_IN       = flow/eco.tcl flow/views.tcl
-FINAL_IN     = flow/final.mk flow/final.tcl
+FINAL_IN     = flow/final.mk flow/final.tcl flow/eco_hold_vt.tcl
 
 define content_hash
 	@mkdir -p $(STAMPS)
@@ -130,7 +130,10 @@ $(WORK)/eco.odb: $(STAMPS)/eco.hash | $(WORK)/route.odb
 
 final: $(WORK)/final.odb
 $(WORK)/final.odb: $(STAMPS)/final.hash | $(WORK)/eco.odb
-	$(ORFS) do-finish do-gds
+	$(ORFS) do-finish
+	$(STAGE_ENV) $(OPENROAD) flow/eco_hold_vt.tcl > $(WORK)/eco_hold_vt.log 2>&1 || { tail -20 $(WORK)/eco_hold_vt.log; exit 1; }
+	grep -E 'FLW-097' $(WORK)/eco_hold_vt.log
+	$(ORFS) do-gds
 	cp $(RESULTS)/6_final.odb $@
 	$(call stage_report,final)
 

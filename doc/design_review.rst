@@ -122,3 +122,39 @@ model's own tests (``model/test_model.py``) and of the project's scripts.
        entry; with the request five edges late it reports stale entries.
        reset_ch and reset_sweep cover the rest, but give both synchronizers
        the same latency
+
+2 Items left to the implementation
+==================================
+
+The review found no fault in the tracking loop's schedule, the state RAM's
+cycle use, the header store's read rate, the sweep, the outline, the pin
+counts or the port budgets. Four items could not be judged from the plan's
+figures; the table gives the figure that later runs measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 34 18
+
+   * - item
+     - plan
+     - measured
+     - run
+   * - lane cell count
+     - about 3,300 cells per lane
+     - 4,057 per lane at eight lanes; six lanes chosen, 67,855 cells for the
+       frozen RTL (specification section 11)
+     - 00, 09
+   * - SLVT share
+     - at most 35% of cells
+     - 4.7% of 70,199 cells after routing
+     - 09
+   * - clock insertion delay
+     - at most 350 ps, controller included
+     - clk_smp 324.6 ps, clk_ch 183.6 ps at SS after routing, controllers
+       included; 407.2 ps for clk_smp before the clock path moved to SLVT
+     - 06 to 09
+   * - static IR drop
+     - at most 3% per rail
+     - 9.33% on VDD and 7.64% on VSS at the macros with the chip's bumps as
+       sources: missed, listed open
+     - 09

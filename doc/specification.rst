@@ -663,7 +663,9 @@ The RTL is frozen. The last change keeps every register array packed and
 every table a packed constant, so that synthesis neither infers memories nor
 merges a table's output register into a read port, and each flip-flop keeps
 its RTL name. Without it, sign-off's comparison of the netlist with the RTL
-could not pair about 670 registers. The frozen RTL synthesizes to 67,855
-cells (18,664 um2 of standard cells). From here on the block changes through
+could not pair about 670 registers. The tables are one-dimensional constants
+and a few slices are taken in generate loops, so that Icarus reads the RTL for
+the four-state run. The frozen RTL synthesizes to 68,178 cells (18,686 um2 of
+standard cells). From here on the block changes through
 its flow scripts only; a change of function would be an ECO on the routed
 database, with its own sign-off configuration.

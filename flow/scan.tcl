@@ -115,8 +115,22 @@ if {!$placed} {
   # Connections, head from scan_in and tail to scan_out. Every hop passes QN
   # to SI, so a chain inverts the data once per flop.
   set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+  # Every scan port gets a buffer of its own, as every port that switches,
+  # put on its chain's end flop for legalization to move.
+  set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  proc port_buffer {master name input flop} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[$flop getLocation]
+    $buffer setPlacementStatus PLACED
+    return $output
+  }
+
   foreach {chain clock flops} $chains {
-    set previous [port_net scan_in\[$chain\]]
+    set previous [port_buffer $port_master scan_in_buffer_$chain [port_net scan_in\[$chain\]] [lindex $flops 0 0]]
     foreach entry $flops {
       set inst [lindex $entry 0]
       [$inst findITerm SI] connect $previous
@@ -137,7 +151,8 @@ if {!$placed} {
       odb::dbInst_destroy $tie
       odb::dbNet_destroy $tie_net
     }
-    $tail connect $previous
+    set buffered [port_buffer $port_master scan_out_buffer_$chain $previous [lindex $flops end 0]]
+    $tail connect $buffered
 
     puts $report "chain $chain $clock length [llength $flops] inversions [llength $flops]"
     foreach entry $flops { puts $report "  [[lindex $entry 0] getName]" }

@@ -16,6 +16,8 @@ run    lanes   stage reached   WNS        TNS       hold WNS   overflow  DRC    
 04     6       global route    +18.1 ps   0         +15.0 ps   0         1,181  18,559
 06     6       clock trees     +74.4 ps   0         -1.1 ps    n/a       n/a    18,559
 07     6       clock trees     +84.9 ps   0         +3.3 ps    n/a       n/a    18,559
+08     6       clock trees     +90.9 ps   0         +10.1 ps   n/a       n/a    18,559
+09     6       GDS, sign-off   +53.9 ps   0         -0.7 ps    0         0      18,664
 =====  ======  ==============  =========  ========  =========  ========  =====  ===========
 
 Area is the synthesized area with the 10,216 um2 of macros. Run 00's figures
@@ -23,3 +25,8 @@ use ideal clocks. Runs 06 and 07 reran only the clock-tree step on run 04's plac
 hold figures are shift mode at FF (func and capture: +10.7 and +8.7 ps). Run 04's DRC figure is the detailed router's violation count
 after its third iteration, where the run was stopped. The other records are the model's detection study (run 01)
 and the project's own checks on the run 04 placement (runs 02 and 03).
+Run 08 is the clock-tree stage of a full build that was stopped in detailed
+routing when the RTL changed; run 09 is the full build of the packed-array
+RTL to GDS with the whole sign-off, whose DRC figure is the detailed router's
+final count (sign-off's drc check passed), and whose hold figure is before the
+threshold-voltage ECO.

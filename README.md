@@ -9,77 +9,81 @@ PN chips) and passes derotated samples with frame start, header mode and lock
 to timing recovery. It is one flat ASAP7 block, `gismondine_cr`, clocked at
 967.68 MHz, with twelve SRAM macros.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The block is **not signed off**. This revision takes the full-size design
-through synthesis, floorplan, power grid, scan insertion, placement, clock trees
-and global routing; detailed routing and the whole sign-off run are the next
-step. The picture shows the placed design (run 04): the eight history macros
-south-west, the state RAM in the centre, the crossing buffer's register file at
-the north centre and the two header-store macros on the east edge.
+The block is **not signed off**. This revision takes the full-size design to
+GDS and runs the whole sign-off (run 09): 23 checks pass, among them
+equivalence, the rtl check, routing, DRC, LVS, crossings, coverage and
+mutants; five fail (hold by 0.7 ps at one macro pin before the ECO, clock-pin
+slew, four unbuffered scan ports, static IR drop, and one gate-level run).
+The picture shows the routed block: eight history macros south-west, the
+state RAM in the centre, the crossing buffer's register file at the north
+centre and the two header-store macros on the east edge.
 
 ## Targets and measured results
 
 Each figure names the run that made it; the runs are recorded under `runs/`.
-Run 04 used the RTL of commit ceb6b34 and the flow of commit bf5b53e; runs 06
-and 07 reran its clock-tree step with the clock-root balance, root buffer and
-cluster settings now in `flow/`.
-Since then the scan_clk feed buffers were renamed (run 05), so the next build
-reruns from global placement.
+Run 09 is the full build of this revision from an empty build folder: RTL of
+commit 7e95cba, flow of commit 926a17c with the ECO stage of the commit that
+carries this table. The frozen RTL (commit ebf644f) differs from 7e95cba only
+in how its three tables are declared and in two loops written as generate
+blocks, so that Icarus reads it; sign-off's rtl check compares the layout's
+netlist with the frozen RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | clk_smp 967.68 MHz (1.0334 ns), clk_ch 1.0 GHz | both applied in every run | 04 |
-| setup, SS with OCV | slack >= 0 | +74.4 ps after clock trees (func and capture), +18.1 ps after global route (flow constraints) | 04 |
-| hold, SS and FF | slack >= 0 | +15.0 ps (FF) and +32.3 ps (SS) after global route (flow constraints) | 04 |
-| skew per domain, controller included | <= 80 ps | clk_smp 60.2 ps (SS) and 47.8 ps (FF), clk_ch 16.9 and 23.3 ps, at the clock-tree stage (122.1 ps in run 04) | 07 |
-| insertion delay, controller included | <= 350 ps | clk_ch 245.2 ps; clk_smp 407.2 ps at SS (572.2 in run 04): **missed** | 07 |
-| SLVT share of cells | <= 35% | 5.8% placed (11.2% synthesized) | 04, `scripts/targets.tcl` |
-| starting utilization | 52% | 52% at floorplan, 53.4% placed | 04 |
-| outline | about 2:1, long side north | core 268.65 x 134.19 um (2.00:1) | 04 |
-| routing layers | signals M1 to M7, M8 and M9 power | global route uses M2 to M7, no overflow | 04 |
-| static IR drop per rail | <= 3% | not measured yet | |
-| capture pulses | two per controller at its period | 2 and 2, 1.034 ns and 1.000 ns apart | 03 |
-| scan | eight chains, each in one domain | 7 x clk_smp (1,068 to 1,072), 1 x clk_ch (1,097) | 02 |
-| throughput | >= 500 samples per kcycle, none lost | 505.2 (workload run, input 1% over nominal) | bench, 3c98eb7 |
-| size | about 50,000 cells, 6 to 12 lanes | 66,519 cells with 6 lanes (specification section 11) | 00, 04 |
-| sign-off | SIGNOFF PASS at every level | not run on a routed database; size, structure, crossings and equiv pass before routing | 05 |
+| clock | clk_smp 967.68 MHz (1.0334 ns), clk_ch 1.0 GHz | both applied in every mode | 09 |
+| setup, SS with 5% OCV | slack >= 0 | +53.9 ps (func and capture), +551.9 ps (shift) | 09, sign-off |
+| hold, SS and FF | slack >= 0 | -0.7 ps at FF on one macro pin before the ECO; +4.3 ps (func, capture) and +2.0 ps (shift) after it | 09, sign-off |
+| skew per domain, controller included | <= 80 ps | clk_smp 60.3 ps (SS) and 48.4 ps (FF), clk_ch 18.4 and 16.9 ps | 09, `scripts/clock_targets.tcl` |
+| insertion delay, controller included | <= 350 ps | clk_smp 324.6 ps, clk_ch 183.6 ps at SS (407.2 ps for clk_smp in run 07) | 08, 09 |
+| clock-pin slew at TT | <= 60 ps | 92.1 ps on 67 of 8,596 pins: **missed** | 09, sign-off |
+| SLVT share of cells | <= 35% | 4.7% | 09, `scripts/targets.tcl` |
+| starting utilization | 52% | 52% at floorplan, 54.7% routed | 09 |
+| outline | about 2:1, long side north | die 273.46 x 138.73 um (37,937 um2), core 269.41 x 134.46 um | 09 |
+| routing layers | signals M1 to M7, M8 and M9 power | router checker and DRC clean | 09, sign-off |
+| static IR drop per rail | <= 3% | 9.33% VDD, 7.64% VSS at the macros, bumps as sources: **missed** | 09, sign-off |
+| capture pulses | two per controller at its period | 2 and 2, 1.034 ns and 1.000 ns apart, final netlist | 09 |
+| scan | eight chains, each in one domain | 7 x clk_smp (1,063 to 1,067), 1 x clk_ch (1,097), shifted on the final netlist | 09 |
+| throughput | >= 500 samples per kcycle, none lost | 505.2 (workload run, input 1% over nominal) | 09, sign-off |
+| size | about 50,000 cells, 6 to 12 lanes | 67,843 synthesized cells with 6 lanes (specification section 11) | 09 |
+| coverage | 90% of lines and branches | 99.87% and 99.39%, in CI | 09, CI |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 passed, 5 failed | 09 |
 
-The bench figure comes from `signoff run signoff/gismondine_cr.toml --only
-lock,design,bench,coverage,mutants` on commit 3c98eb7: 11 runs pass in 32 s,
-coverage 99.9% of lines and 99.6% of branches, mutants 27 of 30 and 18 of 20 in
-control logic.
+## ECO
 
-## Status
+`flow/eco_hold_vt.tcl` runs on the finished database, times mission mode at
+FF alone with the final parasitics (it reproduced sign-off's -0.716 ps), and
+gives the last LVT buffer of each path that misses hold its RVT twin, which
+needs no new wire. In run 09 it swapped one buffer; `signoff run --only
+slack,clocks,electrical,equiv,routing,drc,lvs` on the result then passed
+slack (63 of 63), equiv, routing, DRC and LVS, and failed clocks and
+electrical as before.
 
-Closed in this revision:
+## RTL freeze
 
-- Specification, interface specification and design review (`doc/`), with
-  every review finding covered by a run.
-- Bit-exact reference model with its own tests, and seven generated cases.
-- Full RTL with six lanes; the testbench passes all eleven runs, coverage
-  and mutants on the RTL; Icarus four-state run, crossing-skew run.
-- Constraints for func, shift and capture; `signoff run --early` passes on the
-  placed database (placement, constrained, exceptions, sdc).
-- Floorplan, pins, power grid, scan insertion and stitching, placement and
-  clock trees, with setup and hold met at both corners up to global route.
-- Scan shift and capture-pulse simulations of the placed netlist, each seen to
-  fail on a damaged copy.
-- Sign-off's size, structure, crossings and equivalence checks pass on the
-  globally routed netlist (run 05).
-- Detailed routing was reducing its violations (17,219, 1,909 and 1,181 after
-  its first three iterations, run 04) when it was stopped for time.
+The RTL is frozen at commit ebf644f (specification section 12). Later changes
+of function would be ECOs on the routed database with their own sign-off
+configuration.
 
-Open, each listed in `signoff/pending`:
+## Open
 
-- clk_smp insertion delay: 407.2 ps at SS against 350 ps after two attempts
-  (runs 06 and 07); skew meets 80 ps at the clock-tree stage, to be confirmed
-  after routing.
-- Detailed routing, GDS and the whole sign-off run (`make signoff`), including
-  gate-level simulation, equivalence, DRC, LVS, power and IR drop.
-- Cell count 66,519 against the planned 50,000 with the fewest lanes allowed.
-- Sign-off's rtl check fails on the globally routed netlist (742 of 8,768
-  registers differ, many unmatched); not yet diagnosed (run 05).
+Each item stands in `signoff/pending` with its figure.
+
+- Static IR drop: 9.33% and 7.64% against 3%, worst at the register file
+  and a history macro (first attempt).
+- Clock-pin slew: the macros' clock pins load the register leaves they hang
+  on.
+- Four scan ports without a buffer in run 09's layout; `flow/scan.tcl` now
+  buffers every scan port, not yet built to GDS.
+- gatesim: the clock_controllers run checks the register port after a scan
+  shift, which on the scanned netlist loads the port's flip-flops.
+- The ECO stage's repair restarted detailed routing of the whole block; it
+  now runs only with ECO_REPAIR=1, and hold is mended by threshold-voltage
+  swaps after the finishing stage.
+- Run 09's layout comes from commit 7e95cba's RTL; no layout of the frozen
+  RTL has been built yet.
+- 68,178 cells against about 50,000 planned, with the fewest lanes allowed.
 
 ## Tools
 
@@ -93,10 +97,11 @@ Verilog, KLayout's Python module, GNU make and Python 3 with NumPy and pytest
 
 | command | what it does |
 |---|---|
-| `make test` | CI: model tests, sign-off of lock, design, bench and mutants, flow through global placement, early sign-off, floorplan and scan checks, own checks |
+| `make test` | CI: model tests, sign-off of lock, design, bench, coverage and mutants, flow through global placement, early sign-off, floorplan and scan checks, own checks with their fault cases |
 | `make place` | synthesis, floorplan, grid, scan, placement into `build/gismondine_cr/` |
-| `make cts route final` | clock trees, routing, GDS |
-| `make signoff` | every stage from a clean checkout, then `signoff run` and the project's own checks |
+| `make cts route eco final` | clock trees, routing, timing repair on the routed database, GDS |
+| `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF, a Liberty view per corner (each written in a session of its own) and the SDC of each mode |
+| `make signoff` | every stage from a clean checkout, the views, then `signoff run` and the project's own checks (`scripts/signoff_checks.sh`) |
 | `python3 model/make_cases.py` | regenerates the testbench cases under `tests/cases/` from the reference model |
 
 `build/` may be a link to a folder elsewhere; every stage reruns when the
@@ -113,7 +118,7 @@ content of its inputs changes.
 | `tb/` | self-checking top-level testbench |
 | `tests/` | generated cases, fault cases, own checks' testbenches |
 | `constraints/` | SDC per mode, by clock and interface |
-| `flow/` | flow settings and scripts: floorplan, pins, grid, scan, clocks |
+| `flow/` | flow settings and scripts: floorplan, pins, grid, scan, clocks, ECO, views |
 | `scripts/` | own checks, table generators, layout picture |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `runs/` | run table, run records, layout pictures |

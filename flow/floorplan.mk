@@ -2,9 +2,11 @@
 # floorplan.mk : outline, macros, pins and power grid
 # ============================================================================
 
-export CORE_UTILIZATION    = 52
-export CORE_ASPECT_RATIO   = 0.5
-export CORE_MARGIN         = 2
+# Outline fixed at the first full layout's figures, so that it no longer
+# moves with the netlist. The frozen RTL's 18,686 um2 of cells and macros
+# fill 51.6% of this core.
+export DIE_AREA            = 0 0 273.463 138.732
+export CORE_AREA           = 2.052 2.16 271.458 136.62
 export FOOTPRINT_TCL       = flow/pins.tcl
 export POST_FLOORPLAN_TCL  = flow/scan.tcl
 export MACRO_PLACEMENT_TCL = flow/floorplan.tcl

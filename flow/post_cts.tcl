@@ -2,8 +2,12 @@
 # post_cts.tcl : macro clocks, port budgets and repair after the tree
 # ============================================================================
 
-# Each macro clock pin joins the leaf net of its own tree whose buffer lies
-# nearest to it, so that it is clocked with the flops around it.
+# Each macro clock pin gets a buffer of its own beside the pin, hung on the
+# tree two buffers above the register leaf nearest to the pin. The macro is
+# then clocked about 45 ps (fast corner) to 60 ps (slow) ahead of the
+# registers that write it. The macros ask 50 ps of input hold at every
+# corner, which the early clock covers in place of delay buffers, and their
+# reads gain the same time.
 proc leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -28,25 +32,58 @@ proc leaf_nets {root} {
   return $leaves
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
 set block [ord::get_db_block]
+set macro_clock_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set macro_clock_levels 2
+foreach entry $::macro_clock_pins {
+  set root_name [lindex $entry 1]
+  if {![info exists leaves($root_name)]} { set leaves($root_name) [leaf_nets [$block findNet $root_name]] }
+}
+
+set index 0
 foreach entry $::macro_clock_pins {
   lassign $entry iterm root_name
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
-  foreach net [leaf_nets [$block findNet $root_name]] {
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} continue
-      lassign [[$driver getInst] getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+  foreach net $leaves($root_name) {
+    lassign [[net_driver $net] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
     }
   }
-  $iterm connect $best
-  utl::info FLW 921 "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+
+  # Climb through buffers only, so the clock keeps its sense
+  set tap $best
+  for {set level 0} {$level < $macro_clock_levels} {incr level} {
+    set driver [net_driver $tap]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set tap [[$driver findITerm A] getNet]
+  }
+
+  set name macro_clock_[incr index]
+  set buffer [odb::dbInst_create $block $macro_clock_master ${name}_buffer]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  set macro_box [[$iterm getInst] getBBox]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set pin_x [expr {$pin_x - [$macro_clock_master getWidth]}]
+  }
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 921 "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] buffered from [$tap getName], $level levels above [$best getName]"
 }
 
 # ----------------------------------------------------------------------------
@@ -185,6 +222,54 @@ for {set round 0} {$round < 3} {incr round} {
   }
   if {!$removed} break
 }
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+# Placement stitched each chain by location alone, so that consecutive flops
+# often hang on different leaves of the tree, and shift paths took most of
+# the hold buffers (3,380 of 4,853 in the first full layout). Each chain now
+# visits the flops of one leaf net in a row. The leaves follow the order in
+# which the placed chain first reached them, and the flops of a leaf keep
+# their placed order.
+proc chain_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
+    if {[$iterm isInputSignal] && [string match scan_out_buffer_* [[$iterm getInst] getName]]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+for {set chain 0} {[$block findInst scan_in_buffer_$chain] ne "NULL"} {incr chain} {
+  set head_net [[[$block findInst scan_in_buffer_$chain] findITerm Y] getNet]
+  set flops {}
+  set next [chain_successor $head_net]
+  while {$next ne "" && ![string match scan_out_buffer_* [$next getName]]} {
+    lappend flops $next
+    set next [chain_successor [[$next findITerm QN] getNet]]
+  }
+  if {$next eq ""} { utl::error FLW 924 "scan: chain $chain does not reach its scan_out buffer" }
+  set tail_buffer $next
+
+  set leaf_order {}
+  foreach inst $flops {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {![dict exists $leaf_order $leaf]} { dict set leaf_order $leaf {} }
+    dict lappend leaf_order $leaf $inst
+  }
+  set ordered [concat {*}[dict values $leaf_order]]
+
+  foreach inst $flops { [$inst findITerm SI] disconnect }
+  [$tail_buffer findITerm A] disconnect
+  set previous $head_net
+  foreach inst $ordered {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  [$tail_buffer findITerm A] connect $previous
+  utl::info FLW 925 "scan: chain $chain restitched over [dict size $leaf_order] clock leaves, [llength $ordered] flops"
+}
+if {$chain == 0} { utl::error FLW 926 "scan: no chain found behind scan_in_buffer_0" }
 
 # Port budgets follow the built tree
 set ::clock_tree_built 1

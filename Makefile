@@ -23,7 +23,8 @@ ORFS         = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 OPENROAD     = openroad -no_splash -no_init -threads $(NUM_CORES) -exit
 STAGE_ENV    = WORK=$(WORK) RESULTS=$(RESULTS) FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: all synth floorplan global_place place cts global_route route eco final views pictures \
+.PHONY: all synth floorplan global_place place cts global_route route eco final views refresh-views \
+        compare-views pictures \
         ci-place check-floorplan check-floorplan-fault test signoff clean FORCE
 all: final
 
@@ -74,13 +75,24 @@ $(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-# Each stage keeps its database and a timing report of each mode at both
-# corners
+# Each stage keeps its database and a timing report of each mode at each
+# corner, one session apiece as in sign-off
 define stage_report
+	@status=0; \
 	for mode in func shift capture; do \
-	  $(STAGE_ENV) STAGE=$(1) MODE=$$mode $(OPENROAD) flow/report_timing.tcl > $(WORK)/$(1)_$$mode.log 2>&1 || exit 1; \
-	  grep -E '^(stage|timing|clock) ' $(WORK)/$(1)_$$mode.log; \
-	done
+	  for corner in slow fast; do \
+	    $(STAGE_ENV) STAGE=$(1) MODE=$$mode CORNER=$$corner openroad -no_splash -no_init -threads 2 -exit \
+	      flow/report_timing.tcl > $(WORK)/$(1)_$${mode}_$$corner.log 2>&1 & \
+	    eval "job_$${mode}_$$corner=$$!"; \
+	  done; \
+	done; \
+	for mode in func shift capture; do \
+	  for corner in slow fast; do \
+	    eval "wait \$$job_$${mode}_$$corner" || { echo "report $(1) $$mode $$corner failed"; status=1; }; \
+	    grep -E '^(stage|timing|clock) ' $(WORK)/$(1)_$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
 endef
 
 synth: $(WORK)/synth.odb
@@ -121,11 +133,21 @@ $(WORK)/route.odb: $(STAMPS)/route.hash | $(WORK)/global_route.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
-# Timing repair on the routed database; the finishing stage reads its result
+# Timing repair on the routed database, hold at the fast corner and then
+# setup at the slow one; the finishing stage reads its result. The router
+# gives the same result only at the same thread count, so the stage keeps
+# its own.
+ECO_OPENROAD = openroad -no_splash -no_init -threads 4 -exit
+
 eco: $(WORK)/eco.odb
 $(WORK)/eco.odb: $(STAMPS)/eco.hash | $(WORK)/route.odb
-	$(STAGE_ENV) DONT_USE="$(DONT_USE)" $(OPENROAD) flow/eco.tcl > $(WORK)/eco.log 2>&1 || { tail -20 $(WORK)/eco.log; exit 1; }
-	grep -E '^eco |FLW-096' $(WORK)/eco.log
+	cp $(WORK)/route.odb $(WORK)/eco_open.odb
+	for corner in fast slow; do \
+	  $(STAGE_ENV) CORNER=$$corner DONT_USE="$(DONT_USE)" $(ECO_OPENROAD) flow/eco.tcl \
+	    > $(WORK)/eco_$$corner.log 2>&1 || { tail -20 $(WORK)/eco_$$corner.log; exit 1; }; \
+	  grep -E '^eco |FLW-096' $(WORK)/eco_$$corner.log; \
+	done
+	mv $(WORK)/eco_open.odb $@
 	cp $@ $(RESULTS)/5_route.odb
 
 final: $(WORK)/final.odb
@@ -137,8 +159,8 @@ $(WORK)/final.odb: $(STAMPS)/final.hash | $(WORK)/eco.odb
 	cp $(RESULTS)/6_final.odb $@
 	$(call stage_report,final)
 
-# Hand-off views: GDS, abstract LEF, netlist, parasitics, a timing view per
-# corner and the constraints per mode, each in a session of its own
+# Hand-off views: GDS, abstract LEF and netlist, then parasitics and a timing
+# view per corner and the constraints per mode, each in a session of its own
 VIEWS        = $(WORK)/views
 views: $(WORK)/final.odb
 	mkdir -p $(VIEWS)
@@ -157,14 +179,52 @@ views: $(WORK)/final.odb
 	done; \
 	ls -l $(VIEWS) | grep -v '\.log$$'; exit $$status
 
-# Layout pictures of the placed and, once it exists, the routed design
+# The views that sign-off compares with a fresh build are committed under
+# views/. This copies them from the last make views.
+COMMITTED_VIEWS = gismondine_cr.lef gismondine_cr_slow.lib gismondine_cr_fast.lib \
+                  gismondine_cr_func.sdc gismondine_cr_shift.sdc gismondine_cr_capture.sdc
+refresh-views:
+	@for file in $(COMMITTED_VIEWS); do \
+	  test -s $(VIEWS)/$$file || { echo "refresh-views: $(VIEWS)/$$file is missing, run make views"; exit 1; }; \
+	done
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+
+# Each corner's timing view beside the routed block's own timing
+compare-views:
+	@status=0; \
+	for corner in slow fast; do \
+	  ODB=$(WORK)/final.odb SPEF=$(VIEWS)/gismondine_cr_$$corner.spef LIB=$(VIEWS)/gismondine_cr_$$corner.lib \
+	    CORNER=$$corner $(STAGE_ENV) openroad -no_splash -no_init -threads 2 -exit \
+	    scripts/compare_views.tcl > $(VIEWS)/compare_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|compare_views|COMPARE)' $(VIEWS)/compare_$$corner.log; \
+	done; \
+	exit $$status
+
+# Layout pictures of the placed and, once they exist, the routed design, its
+# units, its global-route congestion and sign-off's drop per rail. A build
+# older than the congestion map gets one from its global-route database. A
+# session with the GUI exits 0 even on failure, so the map itself is tested.
 PYTHON_EXE  ?= python3
 pictures: $(WORK)/placed.odb
 	mkdir -p runs
 	ODB=$(WORK)/placed.odb DEF=$(WORK)/placed.def $(OPENROAD) scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(WORK)/placed.def runs/placed.png
 	if [ -f $(WORK)/final.odb ]; then \
-	  $(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.def runs/routed.png --routed; fi
+	  $(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.def runs/routed.png --routed && \
+	  $(PYTHON_EXE) scripts/unit_picture.py $(RESULTS)/6_final.def runs/units.png; fi
+	if [ -f $(RESULTS)/congestion.csv ]; then \
+	  $(PYTHON_EXE) scripts/congestion_picture.py $(RESULTS)/congestion.csv $(WORK)/placed.def runs/congestion.png; \
+	elif [ -f $(WORK)/global_route.odb ]; then \
+	  rm -f $(WORK)/congestion.csv; \
+	  ODB=$(WORK)/global_route.odb CSV=$(WORK)/congestion.csv FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_splash -no_init -threads $(NUM_CORES) scripts/congestion_map.tcl > $(WORK)/congestion_map.log 2>&1; \
+	  test -s $(WORK)/congestion.csv || { tail -20 $(WORK)/congestion_map.log; exit 1; }; \
+	  $(PYTHON_EXE) scripts/congestion_picture.py $(WORK)/congestion.csv $(WORK)/placed.def runs/congestion.png; fi
+	for rail in VDD VSS; do \
+	  if [ -f $(SIGNOFF_OUT)/ir/$$rail.voltage.csv ]; then \
+	    $(PYTHON_EXE) scripts/ir_map.py $(SIGNOFF_OUT)/ir/$$rail.voltage.csv runs/ir_$$rail.png $$rail || exit 1; fi; \
+	done
 
 # ----------------------------------------------------------------------------
 # CI gate: synthesis through global placement

@@ -1,58 +1,110 @@
 # ============================================================================
-# eco.tcl : timing repair on the routed database
+# eco.tcl : timing repair on the routed database, one corner
 # ============================================================================
-# Reads the routed database and times it on extracted parasitics with the
-# flow constraints (test controls free, so shift paths are timed as well).
-# With ECO_REPAIR=1 it repairs what misses: slew and capacitance, hold, then
-# setup. Cells that exist before the repair stay locked where they are; the
-# nets whose pins change are rerouted.
 
-read_db $::env(WORK)/route.odb
+# One corner a session, as sign-off times it. The fast session repairs
+# hold, the slow one setup.
+set corner $::env(CORNER)
+set database $::env(WORK)/eco_open.odb
+read_db $database
 source flow/views.tcl
 set_dont_use $::env(DONT_USE)
+
+# Parasitics through a SPEF file
+# The extractor's own annotation read run 09's fast-corner hold 19 ps and
+# setup 58 ps away from the same SPEF read back, which sign-off matches.
+# The SPEF is read before and after the constraints, as sign-off reads it:
+# the port budgets need the wires, and once they have asked for arrivals
+# the timer misses later loads.
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set spef $::env(WORK)/eco_$corner.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+write_spef $spef
+read_spef $spef
 
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+read_spef $spef
 
-set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
+# Hold margin in ps, zero unless a run asks for more
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 
 proc timing_summary {label} {
-  extract_parasitics -ext_model_file $::rules
-  set slew [sta::max_slew_violation_count]
-  set cap  [sta::max_capacitance_violation_count]
-  set summary [dict create \
-    setup [sta::worst_slack -corner slow -max] \
-    hold  [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}] \
-    slew  $slew cap $cap]
-  puts [format "eco %s: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance violations" $label \
-    [dict get $summary setup] [dict get $summary hold] $slew $cap]
+  set summary [dict create setup [sta::worst_slack -max] hold [sta::worst_slack -min] \
+    slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]]
+  puts [format "eco %s %s: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance violations" \
+    $::corner $label {*}[dict values $summary]]
   return $summary
 }
 
-# The repair restarted detailed routing of the whole block in its one trial
-# (run 09), so it runs only when ECO_REPAIR is 1; otherwise the stage reports
-# and keeps the routed database.
+# ----------------------------------------------------------------------------
+# Threshold-voltage swaps
+# ----------------------------------------------------------------------------
+# A cell takes its twin of the next flavour: same footprint and pins, so no
+# wire changes. On a hold miss the last buffer or inverter of the path gets
+# slower; on a setup miss every cell of the path gets faster.
+set db [ord::get_db]
+set block [ord::get_db_block]
 set before [timing_summary before]
-set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 &&
-                 [dict get $before slew] == 0 && [dict get $before cap] == 0}]
-set repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1"}]
-if {$clean || !$repair} {
-  if {!$clean} {
-    report_checks -path_delay min -corner fast -group_path_count 5 -digits 1
-    utl::warn FLW 963 "eco: violations left unrepaired, ECO_REPAIR is not 1"
+set flavours {SL L R}
+set swapped 0
+for {set round 1} {$round <= 3} {incr round} {
+  if {$corner eq "fast"} {
+    set path_ends [find_timing_paths -path_delay min -slack_max $hold_margin \
+      -group_path_count 1000 -endpoint_path_count 1]
+    set step 1
+  } else {
+    set path_ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    set step -1
   }
-  utl::info FLW 960 "eco: no repair made"
-  global_connect
-  write_db $::env(WORK)/eco.odb
+  set targets {}
+  foreach path_end $path_ends {
+    set cells {}
+    foreach point [get_property $path_end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq "" || ![regexp {_ASAP7_75t_(SL|L|R)$} [get_property $cell ref_name] -> flavour]} continue
+      set next [lindex $flavours [expr {[lsearch $flavours $flavour] + $step}]]
+      if {$next eq "" || ($step == 1 && ![regexp {^(BUF|INV)} [get_property $cell ref_name]])} continue
+      lappend cells [list [get_full_name $cell] $next]
+    }
+    if {$step == 1} { set cells [lrange $cells end end] }
+    foreach target $cells { dict set targets {*}$target }
+  }
+  if {[dict size $targets] == 0} break
+  dict for {name next} $targets {
+    set inst [$block findInst $name]
+    regsub {_(SL|L|R)$} [[$inst getMaster] getName] _$next twin
+    set master [$db findMaster $twin]
+    if {$master eq "NULL"} continue
+    $inst swapMaster $master
+    incr swapped
+  }
+}
+utl::info FLW 964 "eco: $swapped cells swapped to another threshold voltage"
+set after_swaps [timing_summary "after swaps"]
+
+# ----------------------------------------------------------------------------
+# Repair decision
+# ----------------------------------------------------------------------------
+if {$corner eq "fast"} {
+  set repair [expr {[dict get $after_swaps hold] < $hold_margin}]
+} else {
+  set repair [expr {[dict get $after_swaps setup] < 0}]
+}
+if {!$repair} {
+  utl::info FLW 960 "eco: no repair needed at the $corner corner"
+  write_db $database
   exit
 }
 
 # ----------------------------------------------------------------------------
-# Repair
+# Repair by new and resized cells
 # ----------------------------------------------------------------------------
-set block [ord::get_db_block]
+set start [clock seconds]
 remove_fillers
 
 set places {}
@@ -64,24 +116,18 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
-if {[dict get $before slew] > 0 || [dict get $before cap] > 0} { repair_design }
-if {[dict get $before hold] < 0} { repair_timing -hold -hold_margin 5 }
-if {[dict get $before setup] < 0} { repair_timing -setup -setup_margin 0 }
+if {[dict get $after_swaps slew] > 0 || [dict get $after_swaps cap] > 0} { repair_design }
+if {$corner eq "fast"} {
+  repair_timing -hold -hold_margin $hold_margin
+} else {
+  repair_timing -setup -setup_margin 0
+}
 
 # Only new and resized cells move in legalization
 proc unchanged {inst} {
   set name [$inst getName]
   return [expr {[dict exists $::places $name] &&
                 [dict get $::places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
-}
-set changed 0
-foreach inst [$block getInsts] {
-  if {![unchanged $inst]} { incr changed }
-}
-if {$changed == 0} {
-  utl::info FLW 962 "eco: the repair changed no cell, the routed database stands"
-  file copy -force $::env(WORK)/route.odb $::env(WORK)/eco.odb
-  exit
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -106,12 +152,50 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+global_route -end_incremental -allow_congestion
+
+# The detailed router routes every net that has guides, wired or not, and
+# the routed database keeps all of them: on run 09 it rerouted the whole
+# block over its wires. Only unwired nets keep their guides.
+proc keep_wired_nets {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { $net clearGuides }
+  }
+}
+keep_wired_nets
 utl::info FLW 961 "eco: [dict size $touched] nets to reroute"
 
-global_route -end_incremental -allow_congestion
-detailed_route -or_seed 42 -output_drc $::env(WORK)/eco_drc.rpt -verbose 1
+# Detailed route of the unwired nets
+# On a routed block the router can stop with DRT-1231, a pin without access
+# point, on a net that was not touched. That net loses its wire, gets a
+# global route by a reconnection, and the routing runs again.
+set drc_report $::env(WORK)/eco_${corner}_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -or_seed 42 -output_drc $drc_report -verbose 1} message]} break
+  if {$attempt == 3 || ![string match *DRT-1231* $message]} { error $message }
+  set blocked {}
+  foreach word [regexp -all -inline {[^\s()]+/[^\s()]+} $message] {
+    set iterm [$block findITerm $word]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set blocked [[$iterm getNet] getName] $iterm }
+  }
+  if {[dict size $blocked] == 0} { error "eco: no net found in: $message" }
+  global_route -start_incremental
+  dict for {name iterm} $blocked {
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -allow_congestion
+  keep_wired_nets
+  utl::warn FLW 965 "eco: DRT-1231 on [dict keys $blocked], routing again"
+}
+set violations [llength [regexp -all -inline -line {^violation type} [read [open $drc_report]]]]
+
+# Fill and supplies
 set fill_masters {}
-foreach lib [[ord::get_db] getLibs] {
+foreach lib [$db getLibs] {
   foreach master [$lib getMasters] {
     if {[regexp {^(FILLER|DECAP)} [$master getName]]} { lappend fill_masters [$master getName] }
   }
@@ -119,5 +203,12 @@ foreach lib [[ord::get_db] getLibs] {
 filler_placement $fill_masters
 global_connect
 
+set antennas [check_antennas -report_file $::env(WORK)/eco_${corner}_antennas.rpt]
+utl::info FLW 962 [format "eco: %d nets rerouted in %d s, %d routing violations, %d antenna violations" \
+  [dict size $touched] [expr {[clock seconds] - $start}] $violations $antennas]
+
+extract_parasitics -ext_model_file $rules
+write_spef $spef
+read_spef $spef
 timing_summary after
-write_db $::env(WORK)/eco.odb
+write_db $database

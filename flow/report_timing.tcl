@@ -2,7 +2,10 @@
 # report_timing.tcl : stage timing and clocks per mode and corner
 # ============================================================================
 
+# One corner a session, as sign-off times it: with both loaded, a generated
+# clock's latency mixes them.
 set stage $::env(STAGE)
+set corner $::env(CORNER)
 set database [dict get {placed placed.odb cts cts.odb final final.odb} $stage]
 read_db $::env(WORK)/$database
 source flow/views.tcl
@@ -10,7 +13,7 @@ source flow/views.tcl
 # Parasitics of the stage
 proc load_parasitics {stage} {
   if {$stage eq "final"} {
-    foreach corner {slow fast} { read_spef -corner $corner $::env(RESULTS)/6_final.spef }
+    read_spef $::env(RESULTS)/6_final.spef
     return
   }
   if {$stage eq "cts"} { set_wire_rc -clock -layer M5 }
@@ -44,13 +47,19 @@ load_parasitics $stage
 read_sdc constraints/$mode.sdc
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
-foreach corner {slow fast} {
-  puts [format "timing %s %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $mode $corner \
-    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-    [sta::worst_slack -corner $corner -min]]
-}
-report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 1
-foreach corner {slow fast} { report_checks -path_delay min -corner $corner -group_path_count 2 -digits 1 }
+# The port budgets ask for arrivals, after which the timer keeps each net's
+# reduced model and misses the loads set later. The parasitics are read
+# again, as sign-off reads them.
+load_parasitics $stage
+
+# Recovery, removal and clock-gate checks count, as in sign-off
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+puts [format "timing %s %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $mode $corner \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 2 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ----------------------------------------------------------------------------
@@ -59,10 +68,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 if {$::clock_tree_built} {
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     set times {}
-    dict for {pin corners} $pins { dict for {corner time} $corners { dict lappend times $corner $time } }
-    dict for {corner values} $times {
+    dict for {pin corners} $pins { dict for {name time} $corners { dict lappend times $name $time } }
+    dict for {name values} $times {
       set values [lsort -real $values]
-      puts [format "clock %s %s %s %s: %d registers, latency %.1f to %.1f ps, spread %.1f ps" $stage $mode $clock $corner \
+      puts [format "clock %s %s %s %s: %d registers, latency %.1f to %.1f ps, spread %.1f ps" $stage $mode $clock $name \
         [llength $values] [expr {[lindex $values 0] * 1e12}] [expr {[lindex $values end] * 1e12}] \
         [expr {([lindex $values end] - [lindex $values 0]) * 1e12}]]
     }

@@ -6,69 +6,396 @@
 Gismondine-CR integration notes
 =================================
 
-1 Hand-off views
+1 Design
+========
+
+Gismondine-CR is the carrier-recovery and frame-sync partition of the DTMB
+gateway demodulator. It takes the channelizer's 32 interleaved channels on
+clk_ch and hands derotated samples with frame start, header mode and lock to
+timing recovery on clk_smp. The block is delivered as one flat hard macro,
+``gismondine_cr``, in ASAP7 with twelve SRAM macros inside. Its function,
+ports and registers are those of the block specification and the interface
+specification. These notes give what the chip's top level needs to place,
+connect, time, test and power it.
+
+Every figure below names the run that made it. Run 09 is the first full build
+to GDS, from the RTL of commit 7e95cba. The frozen RTL has not yet been laid
+out (section 10).
+
+2 Hand-off views
 ================
 
-The block is delivered as one flat hard macro, ``gismondine_cr``. The table
-lists the views and the make target that builds each from a clean checkout.
+``make views`` writes every view from the final database into
+build/gismondine_cr/views/. Each corner's parasitics and timing view are
+written in an OpenROAD session of their own with only that corner loaded,
+and so is each mode's constraint file. The table lists the views.
 
-==================  ==============================================  ===============
-view                file                                            target
-==================  ==============================================  ===============
-layout              build/gismondine_cr/views/gismondine_cr.gds     ``make views``
-abstract            build/gismondine_cr/views/gismondine_cr.lef     ``make views``
-timing, slow        build/gismondine_cr/views/gismondine_cr_ss.lib  ``make views``
-timing, fast        build/gismondine_cr/views/gismondine_cr_ff.lib  ``make views``
-netlist with scan   build/gismondine_cr/views/gismondine_cr.v       ``make views``
-parasitics          build/gismondine_cr/views/gismondine_cr.spef    ``make views``
-constraints         constraints/func.sdc, shift.sdc, capture.sdc    committed
-==================  ==============================================  ===============
+==================  ===============================  ==========================
+view                file                             kept
+==================  ===============================  ==========================
+layout              gismondine_cr.gds                build only
+abstract            gismondine_cr.lef                committed under views/
+netlist with scan   gismondine_cr.v                  build only
+parasitics, SS      gismondine_cr_slow.spef          build only
+parasitics, FF      gismondine_cr_fast.spef          build only
+timing, SS          gismondine_cr_slow.lib           committed under views/
+timing, FF          gismondine_cr_fast.lib           committed under views/
+constraints         gismondine_cr_func.sdc,          committed under views/
+                    gismondine_cr_shift.sdc,
+                    gismondine_cr_capture.sdc
+==================  ===============================  ==========================
 
-Each timing view is written in an OpenROAD session of its own with one corner
-loaded, from constraints without a driving cell on the clock ports. With several
-corners loaded, the fast view gets the slow clock-to-output delays and hides hold
-misses at the top.
+The committed views open with a banner that names flow/handoff.tcl and
+``make views`` as their source, and they are never edited by hand. Sign-off
+requires them to equal the views of the build it judges, Liberty figures
+within 1% or 0.5 ps. After a layout that moves them, ``make views``
+followed by ``make refresh-views`` copies the new ones into views/, and they
+are committed with that layout.
 
-2 Pins and edges
-================
+ASAP7 ships one set of extraction rules, so both SPEF files carry the same
+values. Each is still named for its corner, so that a top-level session pairs
+it with the matching timing view.
 
-The north edge carries the front-end partition's frozen pin order, with the
-channelizer input and the timing-recovery output interleaved bit by bit, and
-the two clock pins at its centre. The register port, test and reset pins lie on
-the west edge. Signal pins are on M4 (west) and M5 (north). The block uses M1 to
-M7 for signals; M8 and M9 carry its power straps, which the chip's bumps feed
-directly. The block's origin goes on a point of the chip's 50 um bump
-lattice, so that its eight VDD and seven VSS bumps stand over its M9 strap
-pairs (specification, section 10); placed elsewhere, its drop figure no longer
-holds.
+2.1 Timing views
+----------------
 
-3 Clocks and resets
+Each timing view models mission mode (func) at one corner, SS at 0.63 V and
+100 C or FF. It is written from constraints without a driving cell and without
+the sign-off load on the inputs, since the model would otherwise count the
+driver's delay into every input arc and carry 10 fF in every input pin's
+capacitance. With both corners in one session, the fast view would get the
+slow corner's clock-to-output delays and hide hold misses at the top.
+
+Input arcs are setup and hold against the pin's own clock, counted from the
+clock's edge at the block's clock pin. Output arcs are clock-to-output from
+that edge, as tables over the output load. Each arc includes the block's own
+clock insertion, so the top times the block's clock pins as ideal leaves of
+its tree. OpenSTA writes the model without the sign-off derates, so the top
+derates the block's instance by 5%, early and late, like any cell, and adds
+its own uncertainty.
+
+``make compare-views`` times each model beside the routed block at its
+corner. It holds every arc to the block timed without derates and to the
+block as sign-off times it, with the model's clock-to-output derated by 5%,
+and fails when any arc differs by more than 5 ps. The table gives the largest
+difference of the model per port group, model less block, at the 10 fF
+sign-off load (run 09). A negative figure is optimistic at the top.
+
+==========  ================  ==============  ==============  ==============  ==============
+ports       arc               SS, no derate   SS, sign-off    FF, no derate   FF, sign-off
+==========  ================  ==============  ==============  ==============  ==============
+ch\_        setup             0.0 ps          -12.6 ps        0.0 ps          -7.2 ps
+ch\_        hold              0.0 ps          -13.0 ps        0.0 ps          -7.4 ps
+reg\_       setup             0.0 ps          -19.8 ps        0.0 ps          -12.7 ps
+rst\_       setup             0.0 ps          -13.8 ps        0.0 ps          -9.6 ps
+tr\_        clock to output   -30.1 ps        -31.6 ps        -15.5 ps        -16.3 ps
+reg\_       clock to output   -72.1 ps        -75.7 ps        -29.1 ps        -30.6 ps
+scan_out    clock to output   -43.5 ps        -45.7 ps        -23.6 ps        -24.8 ps
+==========  ================  ==============  ==============  ==============  ==============
+
+The input arcs equal the block's timing without derates. The derates that
+the model leaves out make them up to 19.8 ps optimistic at SS, which no cell
+derate at the top can restore on a check. The clock-to-output arcs fall short
+of the block's timing even without derates, by up to 72.1 ps at SS on the
+register port, and the cause is still open (section 10). Run 09's views
+therefore fail the comparison at both corners. Until they pass, the top keeps
+20 ps of extra setup and hold margin on the block's inputs and takes each
+output's timing from its budget in section 5 rather than from the model.
+
+The model has one clock-to-output delay for each output edge, the late one.
+The earliest change at an output comes sooner, so a hold check at the
+receiving partition uses the block's own budget, an output delay of 0 ps
+(section 5), rather than the model's delay alone.
+
+3 Outline and layers
+====================
+
+The die is 273.46 x 138.73 um (37,938 um2) and the core 269.41 x 134.46 um
+(run 09). The block's origin goes on a point of the chip's 50 um bump lattice,
+so that its bumps stand over its M9 strap pairs (section 7). Placed elsewhere,
+its drop figure no longer holds.
+
+The block routes signals on M1 to M7 and its power straps on M8 and M9. The
+abstract obstructs M1 to M9 over the whole core, from (0, 0.796) to
+(271.458, 138.732) um, so the top routes nothing across the block and reaches
+it only at its edge pins and through the bumps on its M9 straps. The top's
+channel along the north edge carries 78
+pins on M5 at about 3.3 um pitch, and its channel along the west edge 96 pins
+on M4 at 0.576 um pitch.
+
+4 Pin map
+=========
+
+4.1 North edge
+--------------
+
+The north edge carries the front-end partition's frozen pin order. The
+channelizer input and the timing-recovery output interleave bit by bit from
+west to east, and the two clock pins take a gap at the centre of the bus.
+Every pin is an M5 shape of 0.024 x 0.24 um on the die's top edge at
+y = 138.732 um. The table gives the order with the centre x of the first and
+last pin of each group (run 09).
+
+=====  ======================================================  =========  =========
+order  pins, west to east                                      first x    last x
+=====  ======================================================  =========  =========
+1      ch_valid, tr_valid                                      7.980      11.292
+2      ch_chan[b], tr_chan[b] for b = 0 to 4                   14.556     43.980
+3      ch_i[b], tr_i[b] for b = 0 to 12                        47.292     129.084
+4      clk_smp, clk_ch                                         134.316    139.116
+5      ch_i[13], tr_i[13]                                      144.348    147.660
+6      ch_q[b], tr_q[b] for b = 0 to 13                        150.924    239.292
+7      tr_i[14], tr_i[15], tr_q[14], tr_q[15]                  242.556    252.348
+8      tr_frame_start, tr_header_mode[0], tr_header_mode[1],   255.660    265.452
+       tr_lock
+=====  ======================================================  =========  =========
+
+The bus pins stand at a pitch of 3.26 to 3.31 um, which is an even share of
+the edge snapped to the M5 track grid. Every north-edge port meets a
+flip-flop next to its pin.
+
+4.2 West edge
+-------------
+
+The register port runs from the top of the west edge downwards, and the test
+and reset pins follow after a gap of 4 um. Every pin is an M4 shape of
+0.24 x 0.024 um on the die's left edge at x = 0, at a pitch of 0.576 um. The
+table gives the order with the centre y of the first and last pin of each
+group (run 09).
+
+=====  ====================================================  =========  =========
+order  pins, top to bottom                                   first y    last y
+=====  ====================================================  =========  =========
+1      reg_req, reg_ack, reg_write                           132.732    131.580
+2      reg_addr[b] for b = 0 to 7                            131.004    126.972
+3      reg_wdata[b], reg_rdata[b] for b = 0 to 31            126.396    90.108
+4      scan_clk, scan_en, test_mode                          85.548     84.396
+5      scan_in[c], scan_out[c] for c = 0 to 7                83.820     75.180
+6      rst_smp_n, rst_ch_n                                   74.604     74.028
+=====  ====================================================  =========  =========
+
+4.3 Supply pins
+---------------
+
+VDD and VSS are pins on M9 only, ten straps each, 1.6 um wide and running from
+y = 2.151 to 136.629 um. The VDD straps start at x = 25 + 25 k um and the VSS
+straps at x = 21.8 + 25 k um, for k = 0 to 9 (run 09).
+
+5 Port budgets
+==============
+
+Budgets are counted at the pin from the mean clock arrival at the port
+registers, with a BUFx4_ASAP7_75t_R driver and a 10 fF load on every port.
+The table gives them for each mode. A port that the mode holds by case
+analysis has no timed path in that mode.
+
+====================  =============================  =============================  =============================
+ports                 func                           shift                          capture
+====================  =============================  =============================  =============================
+ch\_ inputs           0 to 400 ps on clk_ch          held at 0                      as func
+tr\_ outputs          0 to 470 ps on clk_smp         at most 10 ns, no hold check   as func
+reg_req               at most 1033.4 ps to the       as func                        as func
+                      synchronizer, no hold check
+reg_write,            at most 2 ns, held data,       as func                        as func
+reg_addr, reg_wdata   no hold check
+reg_rdata, reg_ack    at most 1033.4 ps from their   as func                        as func
+                      registers, no hold check
+rst_smp_n             at most 1033.4 ps, no removal  as func                        as func
+                      check
+rst_ch_n              at most 1000 ps, no removal    as func                        as func
+                      check
+scan_in               held at 0                      0 to 2 ns on scan_clk          held at 0
+scan_out              at most 1000 ps, not observed  0 to 2 ns on scan_clk          as func
+scan_clk              held at 0                      10 ns clock                    held at 0
+scan_en               0                              1                              0
+test_mode             0                              1                              1
+====================  =============================  =============================  =============================
+
+The register port is asynchronous and uses a four-phase handshake (interface
+specification, section 4.1). The master sets reg_write, reg_addr and
+reg_wdata at least 2 ns before it raises reg_req and holds them until reg_ack
+falls, so the top needs no hold check on them either.
+
+The timing views carry setup arcs on reg_req, the held data and the resets
+against clk_smp or clk_ch, with the block's clock insertion subtracted. A top
+that times these ports as the block does, by set_max_delay with
+-ignore_clock_latency, gets a bound about one insertion delay too generous
+from the model. Such a top takes the model's max_clock_tree_path of the
+pin's clock, 309.6 ps for clk_smp at SS in run 09, off each of these bounds.
+
+6 Clocks and resets
 ===================
 
-clk_smp and clk_ch enter at the north centre and each passes its own clock
-controller next to the pin, so the top's tree ends at these two pins. The
-block's insertion delay, controller included, is reported in the README's
-target table. clk_ch and clk_smp are asynchronous inside the block; the top
-needs no exception between them beyond the block's own.
+6.1 Clocks
+----------
 
-Both resets are asserted asynchronously and may be applied alone. The top must
-hold rst_smp_n and rst_ch_n low together for at least four cycles of each clock
-at power-up, because the crossing buffer's flush handshake starts from a known
-state only then.
+The table gives the block's clocks and their sources.
 
-4 Test
-======
+==========  ==================================  ===========
+clock       source                              period
+==========  ==================================  ===========
+clk_smp     sample PLL, 128 x 7.56 MHz          1.0334 ns
+clk_ch      channelizer, ADC clock / 4          1.000 ns
+scan_clk    chip's test controller              10.0 ns
+==========  ==================================  ===========
 
-scan_clk, scan_en and test_mode come from the chip's test controller. The
-tester holds scan_clk low while scan_en changes. In capture mode each clock
-controller releases exactly two functional pulses after scan_en falls. The
-eight chains are listed in the scan netlist. Chains invert, because the kit's
-scan flip-flop has only an inverted output.
+clk_smp and clk_ch enter at the north centre, and each passes its own clock
+controller next to its pin, so the top's tree ends at these two pins. The
+block's insertion delay at SS, controller included, is 324.6 ps for clk_smp
+and 183.6 ps for clk_ch, and its skew within each domain is 60.3 ps and
+18.4 ps (run 09). clk_smp and clk_ch are asynchronous. Every signal between
+them crosses inside the block through synchronizers, and the top needs no
+exception between them beyond the block's own. Both functional clocks must run
+in every mode, because the clock controllers' own flip-flops use them in
+shift and capture too.
 
-5 Power
+6.2 Resets
+----------
+
+Each domain has its own active-low reset, rst_smp_n for clk_smp and rst_ch_n
+for clk_ch. Assertion is asynchronous, and release passes a two-stage
+synchronizer in the reset's own domain. The other flip-flops take a
+synchronous reset from that synchronizer, so the domain's clock must run while
+its reset is low. The table gives the sequence of each domain (interface
+specification, section 5).
+
+==========  ==========================================  ==========================================
+reset       while low                                   after release
+==========  ==========================================  ==========================================
+rst_ch_n    ch\_ port closed, pairing and the overflow  ch\_ port open again at most 40 clk_ch
+            bit cleared, crossing buffer flushed by     cycles later, all 32 channels back to
+            handshake                                   search at their next pair
+rst_smp_n   reg_ack and tr_valid low at once, even      clear pass of 260 clk_smp cycles, then the
+            with clk_smp stopped, access in flight      register port and the buffer open, the
+            lost, ch\_ port closed                      ch\_ port at most 300 clk_smp cycles later
+==========  ==========================================  ==========================================
+
+Each reset may be applied alone, at any time and for any width, once the
+block has been reset from power-up. At power-up the top holds rst_smp_n and
+rst_ch_n low together for at least four cycles of each clock with both clocks
+running, because the crossing buffer's flush handshake starts from a known
+state only then. Samples offered on the ch\_ port before it opens are
+discarded.
+
+7 Power
 =======
 
-The specification allows 3% static drop per rail. It assumes 3 mW for each
-256x64 macro and the register file and 5 mW for each 256x128 macro and the
-64x256. The top's own drop adds to the block's, so the top must keep its share
-within what the chip allows less the block's figure in the README.
+7.1 Bumps
+---------
+
+The chip's core bumps stand on a 50 um lattice with VDD and VSS alternating
+like a chessboard. With the block's origin on a lattice point, its bumps
+stand at x = 25 + 50 i and y = 25 + 50 j um, each with a 16 um pad on both
+rails' M9 straps of the pair beside its column. The table gives the map, north
+row first.
+
+=========  ========  ========  ========  ========  ========
+y (um)     x = 25    x = 75    x = 125   x = 175   x = 225
+=========  ========  ========  ========  ========  ========
+125        VDD       VSS       VDD       VSS       VDD
+75         VSS       VDD       VSS       VDD       VSS
+25         VDD       VSS       VDD       VSS       VDD
+=========  ========  ========  ========  ========  ========
+
+7.2 Current and drop
+--------------------
+
+Sign-off's power analysis gives 98.4 mW in func at the typical corner, 0.7 V,
+with the activity of the testbench's workload run and the macros at their
+assumed power (run 09). That is 140.6 mA on each rail, 17.6 mA for each of the
+eight VDD bumps and 20.1 mA for each of the seven VSS bumps on average. The
+macros' power is an assumption of 3 mW for each 256x64 macro and the register
+file and 5 mW for each 256x128 macro and the 64x256, since they have no power
+view.
+
+The specification allows 3% static drop per rail. Run 09 reached 9.33% on VDD
+(65.3 mV, at the register file) and 7.64% on VSS (53.5 mV, at the south-west
+history macro), with the bumps as ideal sources. The top's own drop adds to
+the block's.
+
+8 Test
+======
+
+8.1 Chains
+----------
+
+The block has eight scan chains, each in one domain. The table gives their
+lengths (run 09).
+
+======  ========  ======  ====================  =====================
+chain   domain    length  in                    out
+======  ========  ======  ====================  =====================
+0 to 5  clk_smp   1,067   scan_in[0] to [5]     scan_out[0] to [5]
+6       clk_smp   1,063   scan_in[6]            scan_out[6]
+7       clk_ch    1,097   scan_in[7]            scan_out[7]
+======  ========  ======  ====================  =====================
+
+Chain 7 holds the input capture, pairing and write-side flip-flops. The reset
+synchronizers, the synchronizers' first stages and the clock controllers' own
+flip-flops are in no chain. Every scan flip-flop inverts, because the kit's
+scan flip-flop has only an inverted output. All eight chains have an odd
+length, so scan_out shows each shifted bit inverted. The netlist with scan
+lists each chain in order.
+
+8.2 Protocol
+------------
+
+scan_clk, scan_en and test_mode come from the chip's test controller. In
+shift, test_mode and scan_en are high and each clock controller passes
+scan_clk to its domain, at 10 ns. For capture the tester holds scan_clk low
+and lowers scan_en. Each controller synchronizes the fall of scan_en into its
+own domain on its free-running functional clock and then releases exactly two
+functional pulses, launch and capture. Run 09's final netlist gave two pulses
+on each, 1.034 ns and 1.000 ns apart. The tester holds scan_clk low while
+scan_en changes, so that the clock selection does not glitch. In shift the
+ch\_ inputs must be held low, and the partition that receives the tr\_ outputs
+ignores them while test_mode is high.
+
+8.3 State after test
+--------------------
+
+The state in which test leaves the block, and which outputs the top may rely
+on before the reset of section 8.4, is given in the block specification,
+section 9.
+
+8.4 Return to mission mode
+--------------------------
+
+Before mission mode the top drives test_mode and scan_en low, holds scan_clk
+and every scan_in low, and then applies the power-up reset of section 6.2,
+both resets low together for at least four cycles of each clock. Only then
+are the register port and the ch\_ port used. A scan shift loads the register
+port's flip-flops too, so until that reset reg_ack may stand high while
+reg_req is low (run 09, gate-level run of the clock controllers).
+
+9 Known limits
+==============
+
+The block is not signed off. The table gives what stands open in run 09 and
+what it means for the top.
+
+========================  ==============================================  ==============================================
+item                      figure (run 09)                                 effect at the top
+========================  ==============================================  ==============================================
+static IR drop            9.33% VDD, 7.64% VSS against 3%                 the chip's drop budget covers the block's
+clock-pin slew at TT      92.1 ps against 60 ps on 67 of 8,596 pins       none outside the block
+scan port buffers         scan_in[7], scan_out[3], scan_out[4] and        those pins meet a flip-flop straight from
+                          scan_out[5] meet a flip-flop with no buffer     the top's wire until the next layout
+timing view inputs        no OCV derate, up to 19.8 ps optimistic at SS   20 ps of extra margin on the inputs
+timing view outputs       up to 72.1 ps short at SS, cause open            output budgets from section 5
+========================  ==============================================  ==============================================
+
+10 Open items
+=============
+
+The timing views' clock-to-output arcs are shorter than the routed block's
+own timing without derates, by up to 72.1 ps at SS and 29.1 ps at FF (run
+09). At SS 69 of the 350 arcs differ by more than 5 ps, all of them outputs,
+the worst on reg_rdata[27] and reg_rdata[18]. The cause is open. Output pins
+with under 1 fF of capacitance in the model differ as much as those with
+more, so the output nets' capacitance alone does not explain it.
+
+Run 09's layout comes from the RTL of commit 7e95cba. The frozen RTL of commit
+ebf644f synthesizes to 68,178 cells and has no layout yet, so every view and
+figure here will be written again from that layout, with the scan port buffers
+of section 9 in place.

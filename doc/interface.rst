@@ -156,6 +156,24 @@ or during the reset, is served as a new access and acknowledged normally. An
 access whose reg_ack was already high when rst_smp_n fell sees reg_ack fall,
 and the master must then lower reg_req before the next access.
 
+Scan test leaves chain data in the block's flip-flops and macros (block
+specification, section 9.2). While test_mode is 1, reg_ack, reg_rdata and the
+tr\_ outputs carry chain data, and reg_ack or tr_valid may rise without a
+request or a pair. Before mission traffic the block is reset as at power-up,
+and the handshake and the output rules hold from the end of the clear pass that
+follows. The table gives the sequence.
+
+====  ======================================================  ==========================================
+step  action                                                  ports meanwhile
+====  ======================================================  ==========================================
+1     test_mode and scan_en fall with scan_clk low            reg\_ and tr\_ outputs still chain data
+2     rst_smp_n and rst_ch_n low together for at least four   reg_ack and tr_valid low at once
+      cycles of each clock
+3     both resets released                                    clear pass of 260 clk_smp cycles
+4     clear pass ends                                         registers at reset values, every channel
+                                                              in search, reg\_ and ch\_ open
+====  ======================================================  ==========================================
+
 6 Requests that meet
 ====================
 

@@ -576,6 +576,9 @@ data. A pair three slots later reads the RAM after the write.
 9 Test
 ======
 
+9.1 Chains and clock controllers
+--------------------------------
+
 Scan uses eight chains, each in one domain: chains 0 to 6 in clk_smp and chain
 7 in clk_ch, which holds the input capture, pairing and write-side flip-flops.
 The reset synchronizers, the synchronizers' first stages and the clock
@@ -594,6 +597,54 @@ opens the ICG for exactly two functional cycles, the launch and capture
 pulses. The tester holds scan_clk low
 while scan_en changes, so the clock selection does not glitch. Lane clock gates
 use the ICG cell behind ``clock_gate``, with its test enable on scan_en.
+
+9.2 Return to mission mode
+--------------------------
+
+Shift and capture overwrite every flip-flop in the chains. When test_mode
+falls, each of them holds the last bit shifted into it or the value of the last
+capture pulse. This includes the state machines, pointers and counters of both
+domains, the DETECT, QUANT and LOOP registers, the port registers and the flush
+handshake of the crossing buffer. The macros are clocked in shift and capture
+with addresses and enables that come from chain data, so their contents are
+arbitrary too. The flip-flops outside the chains keep working. The reset
+synchronizers stay released while the reset ports are high, and the first
+stages of the synchronizers hold a sample of their inputs.
+
+While test_mode is 1 the reg\_ and tr\_ outputs show chain data and follow
+neither the handshake nor the output rules. reg_ack and tr_valid are gated by
+the reset synchronizers alone, so either can rise on a scan_clk edge or a
+capture pulse while reg_req is low.
+
+Before mission traffic the block is reset as at power-up. With test_mode and
+scan_en at 0, rst_smp_n and rst_ch_n are held low together for at least four
+cycles of each functional clock and then released. The table gives the reason
+for each part of this rule.
+
+=================================  ==========================================================
+part of the rule                   reason
+=================================  ==========================================================
+test_mode and scan_en at 0         A flip-flop takes its synchronous reset only on an edge of
+                                   its functional clock, which reaches it in func alone.
+both resets together               A reset of one domain flushes the crossing buffer by a
+                                   handshake with the other domain (3.2), whose pointer,
+                                   request and acknowledge still hold chain data.
+four cycles of each clock          The Gray pointers pass four flip-flops into the other
+                                   domain and the first stages have no reset, so only after
+                                   four edges does every stage carry the other side's reset
+                                   value.
+=================================  ==========================================================
+
+After the release, the clear pass of 3.2 zeroes state entries 0 to 31 and the
+history macros and frees the header slots, which replaces the macro contents
+that matter. The crossing buffer's pointers start at zero, so no stale entry is
+read, and a header slot is written before its sweep reads it. reg_ack and
+tr_valid stay low until the pass ends. From then on the registers read their
+reset values, STATUS, LOST and PAIRS read 0, and every channel starts in SEARCH
+with a zero entry. The register master ignores reg_ack and reg_rdata, and timing
+recovery ignores the tr\_ port, from the rise of test_mode until the pass ends.
+A reg_req held high across this time is served once the pass ends, as after
+any reset (interface specification, section 5).
 
 10 Floorplan
 ============
@@ -622,13 +673,47 @@ bumps. The chip's core bumps stand on a 50 um lattice, VDD and VSS alternating
 like a chessboard, and the block is placed with its origin on a lattice point,
 so that its bumps stand at x = 25 + 50 i and y = 25 + 50 j um (i from 0 to 4, j
 from 0 to 2): eight VDD bumps where i + j is even and seven VSS bumps where it
-is odd, each with a 16 um pad. The M9 straps come in VSS and VDD pairs every
-25 um, one pair beside each bump column (VSS centred 2.4 um west of it, VDD
-0.8 um east) and one halfway between two, so that both rails' straps pass
-under every pad; the drop analysis feeds each rail on
-its strap under each of its pads, at the pad's centre and 6 um above and
-below. Static IR drop stays within 3% per rail, with 3 mW per 256x64 macro and
-for the register file, and 5 mW per 256x128 macro and for the 64x256. SLVT cells
+is odd, each with a 16 um pad. Static IR drop stays within 3% per rail, with
+3 mW per 256x64 macro and for the register file, and 5 mW per 256x128 macro
+and for the 64x256, on top of each macro's own power in the workload.
+
+The grid is sized from the current budget below, at the power of the first
+full layout (98.4 mW, 141 mA per rail). The macros draw 79% of it through
+their M4 supply bars, so the macro grid carries the densest currents.
+
+=====================  ===========  ===============================================
+load                   current      path to the bumps
+=====================  ===========  ===============================================
+256x64 macro           8.2 mA       56 bars per rail, fed at 1.08 um steps
+256x128 macro          11.0 mA      110 bars per rail, fed at 1.08 um steps
+64x256 macro           11.1 mA      62 bars per rail, fed at 1.08 um steps
+register file          12.1 mA      19 bars per rail over 8.4 um width
+standard cells         29 mA        M1 and M2 rails, M5 and M6 at 5.4 um
+one VDD bump           17.6 mA      three M9 straps under its pad
+one VSS bump           20.1 mA      three M9 straps under its pad
+=====================  ===========  ===============================================
+
+The layers and their share of the drop are listed in the next table. Sheet
+resistances are the kit's (M7 to M9 at 0.40 ohm per square, M5 at 0.46, M4 at
+0.49), and a V4 or V5 cut has 11.8 ohm.
+
+=====  ========================================  =====================================
+layer  straps per rail                           role
+=====  ========================================  =====================================
+M9     2 um every 6.25 um, vertical              bump current across the die
+M8     2 um every 6.25 um, horizontal            with M9, a mesh of 1.25 ohm/sq a rail
+M7     0.544 um every 10.8 um, 2.7 um on macros  down to M6 and the macro grid
+M6     0.288 um every 5.4 um, 2.16 um on macros  across the cell rows and macros
+M5     0.12 um every 5.4 um, 1.08 um on macros   to the cell rails and macro bars
+=====  ========================================  =====================================
+
+Spreading from a pad into the M8 and M9 mesh takes about 4 mV, the macro
+grid a few mV more at the register file, whose 12 mA enter through eight M5
+straps and about 150 V4 cuts. The M9 straps come in VSS and VDD pairs every
+6.25 um, a pair centred on every bump column with its straps 3.125 um apart,
+so that three straps of each rail pass under every pad. The drop analysis
+feeds each rail on each of its straps under each of its pads, at the pad's
+centre and 6 um above and below. SLVT cells
 are at most 35% of cells.
 
 11 Size

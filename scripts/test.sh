@@ -67,6 +67,18 @@ function_started=$(date +%s)
   > "$out/function.log" 2>&1 &
 function_pid=$!
 
+# Forwarding probes on the RTL and on a copy with the forward one cycle late,
+# beside the flow, about three minutes each
+forwarding_started=$(date +%s)
+( FORWARDING_WORK=build/forwarding FORWARDING_JOBS=2 scripts/forwarding.sh ) \
+  > "$out/forwarding.log" 2>&1 &
+forwarding_pid=$!
+( tests/cases/forward_fault.sh build/forward_fault/rtl && \
+  must_fail_with 'forwarding: channel' FORWARDING_WORK=build/forward_fault FORWARDING_JOBS=2 \
+    scripts/forwarding.sh build/forward_fault/rtl ) \
+  > "$out/forwarding-fault.log" 2>&1 &
+forwarding_fault_pid=$!
+
 step model "python3 -m pytest -q model/"
 step four-state "scripts/four_state.sh rtl"
 step four-state-fault "must_fail_with 'unknown control output' FOUR_STATE_WORK=build/four_state_fault scripts/four_state.sh rtl +skip_reset"
@@ -103,6 +115,11 @@ wait $scan_pid
 verdict scan-shift $? "$scan_started"
 wait $scan_fault_pid
 verdict scan-shift-fault $? "$scan_started"
+
+wait $forwarding_pid
+verdict forwarding $? "$forwarding_started"
+wait $forwarding_fault_pid
+verdict forwarding-fault $? "$forwarding_started"
 
 wait $function_pid
 verdict function $? "$function_started"

@@ -171,6 +171,9 @@ module gismondine_cr_tb;
   endfunction
 
   task automatic end_run();
+`ifdef GISMONDINE_PROBES
+    check_forwarding();
+`endif
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -208,6 +211,37 @@ module gismondine_cr_tb;
   always @(negedge rst_ch_n) ch_reset_fall = $realtime;
   always @(posedge rst_ch_n) ch_reset_rise = $realtime;
 
+  // Shifting leaves chain data in the port flip-flops, and the handshake holds
+  // again only from the reset that follows test mode (specification, 9.2).
+  bit     chain_data         = 1'b0;
+  longint exit_smp_cycles    = 0;
+  longint exit_ch_cycles     = 0;
+
+  always @(posedge scan_clk)
+    if (test_mode === 1'b1 && scan_en === 1'b1)
+      chain_data = 1'b1;
+
+  always @(negedge rst_smp_n)
+    if (test_mode === 1'b0)
+      chain_data = 1'b0;
+
+  function automatic bit port_checks_on();
+    return checks_on && !chain_data;
+  endfunction
+
+  // both resets low together in func for the exit sequence
+  always @(posedge clk_smp)
+    if (rst_smp_n === 1'b0 && rst_ch_n === 1'b0 && test_mode === 1'b0 && scan_en === 1'b0)
+      exit_smp_cycles++;
+    else if (rst_smp_n === 1'b1 || rst_ch_n === 1'b1)
+      exit_smp_cycles = 0;
+
+  always @(posedge clk_ch)
+    if (rst_smp_n === 1'b0 && rst_ch_n === 1'b0 && test_mode === 1'b0 && scan_en === 1'b0)
+      exit_ch_cycles++;
+    else if (rst_smp_n === 1'b1 || rst_ch_n === 1'b1)
+      exit_ch_cycles = 0;
+
   function automatic bit in_smp_quiet_time();
     return !rst_smp_n || (smp_cycle - smp_release_cycle <= CLEAR_PASS_CYCLES);
   endfunction
@@ -232,7 +266,7 @@ module gismondine_cr_tb;
   always @(posedge reg_ack) begin
     reg_ack_rise_time = $realtime;
     reg_ack_rises++;
-    if (checks_on) begin
+    if (port_checks_on()) begin
       if (reg_req !== 1'b1)
         fail("reg_ack rose while reg_req was low");
       if (rst_smp_n !== 1'b1)
@@ -245,12 +279,12 @@ module gismondine_cr_tb;
 
   always @(negedge reg_ack) begin
     reg_ack_fall_time = $realtime;
-    if (checks_on && reg_req === 1'b1 && rst_smp_n === 1'b1)
+    if (port_checks_on() && reg_req === 1'b1 && rst_smp_n === 1'b1)
       fail("reg_ack fell while reg_req was still high");
   end
 
   always @(negedge clk_smp) begin
-    if (checks_on && reg_ack === 1'b1 && ack_seen_high && reg_rdata !== ack_seen_rdata)
+    if (port_checks_on() && reg_ack === 1'b1 && ack_seen_high && reg_rdata !== ack_seen_rdata)
       fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high",
                      ack_seen_rdata, reg_rdata));
     ack_seen_high  = (reg_ack === 1'b1);
@@ -258,7 +292,7 @@ module gismondine_cr_tb;
   end
 
   always @(reg_addr or reg_write or reg_wdata) begin
-    if (checks_on && (reg_req === 1'b1 || reg_ack === 1'b1))
+    if (port_checks_on() && (reg_req === 1'b1 || reg_ack === 1'b1))
       fail("testbench changed held register data during an access");
   end
 
@@ -2673,7 +2707,11 @@ module gismondine_cr_tb;
     scan_en   = shift;
   endtask
 
+  // both resets held after test mode, per clock (specification, 9.2)
+  localparam int EXIT_RESET_CYCLES = 4;
+
   task automatic run_clock_controllers();
+    real exit_start;
     int  windows;
     int  samples_in_windows;
     int  two_pulse_windows;
@@ -2808,15 +2846,127 @@ module gismondine_cr_tb;
       note($sformatf("shift: %0d output changes, all on scan_clk rising edges", change_times.size()));
     end
 
-    // the scan pulses scrambled the state, start again
+    // exit sequence of the specification, 9.2
     set_test_pins(1'b0, 1'b0);
+    if (!chain_data)
+      fail("shift: scan_clk pulses left no chain data to clear");
     rst_smp_n = 1'b0;
     rst_ch_n  = 1'b0;
     scoreboard_clear(CHECK_NONE);
+    wait_smp_cycles(EXIT_RESET_CYCLES);
+    wait_ch_cycles(EXIT_RESET_CYCLES);
+    if (exit_smp_cycles < EXIT_RESET_CYCLES || exit_ch_cycles < EXIT_RESET_CYCLES)
+      fail($sformatf("exit reset held for %0d clk_smp and %0d clk_ch cycles, under %0d",
+                     exit_smp_cycles, exit_ch_cycles, EXIT_RESET_CYCLES));
+    if (chain_data)
+      fail("exit reset did not end the chain-data window");
     full_reset();
     sampling_by_clock = 1'b1;
+
+    // mission behaviour after the exit sequence
     expect_reg(ADDR_ID, ID_VALUE, "ID after the scan test");
+    expect_reg(ADDR_DETECT, DETECT_RESET, "DETECT after the scan test");
+    expect_reg(ADDR_QUANT, QUANT_RESET, "QUANT after the scan test");
+    expect_reg(ADDR_LOOP, LOOP_RESET, "LOOP after the scan test");
+    expect_reg(ADDR_STATUS, 32'd0, "STATUS after the scan test");
+    expect_reg(ADDR_LOST, 32'd0, "LOST after the scan test");
+    expect_reg(ADDR_PAIRS, 32'd0, "PAIRS after the scan test");
+    /* verilator unroll_disable */
+    for (int c = 0; c < 32; c++) begin
+      expect_reg(ADDR_CH_STATUS + 8'(c), 32'd0, $sformatf("CH_STATUS %0d after the scan test", c));
+      expect_reg(ADDR_CH_FREQ + 8'(c), 32'd0, $sformatf("CH_FREQ %0d after the scan test", c));
+    end
+
+    // traffic after the exit sequence
+    scoreboard_clear(CHECK_IDS);
+    exit_start = $realtime;
+    send_id_burst(64, 0, 31, NOMINAL_PER_CH_CYCLE);
+    drain(100, 3000);
+    void'(undelivered_since(exit_start, "pairs sent after the exit sequence"));
+    expect_reg(ADDR_PAIRS, 32'd64, "PAIRS after traffic following the scan test");
   endtask
+
+  // ==========================================================================
+  // Forwarding around the state RAM
+  // ==========================================================================
+  // The probes reach into the RTL and are left out of netlist runs, where
+  // these names are gone. A pair's new phase and frequency must be the ones
+  // the next pair of its channel derotates with, at most eight cycles after
+  // the state read (specification, section 8).
+`ifdef GISMONDINE_PROBES
+  localparam int FORWARD_LIMIT_CYCLES = 8;
+  localparam int STATE_FIELD          = 48;
+
+  logic [23:0] loop_phase      [32];
+  logic [23:0] loop_frequency  [32];
+  bit          loop_known      [32];
+  bit          loop_corrected  [32];
+  logic [23:0] used_phase      [32];
+  logic [23:0] used_frequency  [32];
+  bit          used_tracking   [32];
+  longint      used_cycle      [32];
+  longint      forward_checks  = 0;
+  longint      forward_tight   = 0;
+  int          forward_minimum = 0;
+
+  always @(posedge clk_smp) begin
+    if (rst_smp_n !== 1'b1 || test_mode !== 1'b0 || dut.pipeline.clear_active === 1'b1) begin
+      /* verilator unroll_disable */
+      foreach (loop_known[c]) begin
+        loop_known[c] = 1'b0;
+        used_cycle[c] = -1000;
+      end
+    end else begin
+      int channel;
+
+      // write-back of a pair, slot cycle 1 of the slot after next
+      if (dut.pipeline.phase1 === 1'b1 && dut.pipeline.valid7 === 1'b1) begin
+        channel                 = int'(dut.pipeline.channel7);
+        loop_phase[channel]     = dut.pipeline.state_next[23:0];
+        loop_frequency[channel] = dut.pipeline.state_next[47:24];
+        loop_corrected[channel] = used_tracking[channel] &&
+                                  loop_phase[channel] != 24'(used_phase[channel] + 2 * used_frequency[channel]);
+        loop_known[channel]     = 1'b1;
+      end
+
+      // NCO stage of a pair, two cycles after its state read
+      if (dut.pipeline.phase2 === 1'b1 && dut.pipeline.valid1 === 1'b1) begin
+        longint distance;
+        logic [23:0] phase_in;
+        logic [23:0] frequency_in;
+        channel      = int'(dut.pipeline.channel1);
+        phase_in     = dut.pipeline.state_forwarded[23:0];
+        frequency_in = dut.pipeline.state_forwarded[47:24];
+        distance     = smp_cycle - (used_cycle[channel] - 2);
+        if (distance < FORWARD_LIMIT_CYCLES)
+          fail($sformatf("forwarding: channel %0d derotates %0d cycles after its previous state read, under two slots",
+                         channel, distance));
+        if (loop_known[channel] && dut.pipeline.restart2 !== 1'b1) begin
+          forward_checks++;
+          if (phase_in !== loop_phase[channel] || frequency_in !== loop_frequency[channel])
+            fail($sformatf("forwarding: channel %0d derotates with phase %06h and frequency %06h, not %06h and %06h from its pair whose state was read %0d cycles earlier",
+                           channel, phase_in, frequency_in, loop_phase[channel], loop_frequency[channel],
+                           distance));
+          else if (distance == FORWARD_LIMIT_CYCLES && loop_corrected[channel])
+            forward_tight++;
+        end
+        used_phase[channel]     = phase_in;
+        used_frequency[channel] = frequency_in;
+        used_tracking[channel]  = dut.pipeline.restart2 !== 1'b1 &&
+                                  dut.pipeline.state_forwarded[STATE_FIELD +: 3] == 3'(STATE_TRACK);
+        used_cycle[channel]     = smp_cycle;
+      end
+    end
+  end
+
+  // A run asked for a minimum fails when the tight case did not occur
+  function automatic void check_forwarding();
+    note($sformatf("forwarding: %0d pairs checked, %0d of them %0d cycles after a tracked pair of their channel with a phase error",
+                   forward_checks, forward_tight, FORWARD_LIMIT_CYCLES));
+    if (forward_tight < forward_minimum)
+      fail($sformatf("forwarding: %0d tight cases, fewer than the %0d asked for", forward_tight, forward_minimum));
+  endfunction
+`endif
 
   // ==========================================================================
   // Test selection
@@ -2855,6 +3005,9 @@ module gismondine_cr_tb;
     void'($value$plusargs("seed=%d", seed));
     debug_trace = $test$plusargs("trace");
     void'($value$plusargs("max_fail=%d", print_limit));
+`ifdef GISMONDINE_PROBES
+    void'($value$plusargs("forward_minimum=%d", forward_minimum));
+`endif
     void'($urandom(seed));
     scoreboard_clear(CHECK_NONE);
     player_clear();

@@ -102,32 +102,80 @@ names  = ["reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "r
 reason = "no register has a writable bit above bit 12; the port keeps the 32-bit width of the register interface"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The copies under views/ come from the layout that make views last built
+# (make refresh-views), so a layout that moves them must be committed with
+# them.
+
+[[rebuilt]]
+committed = "views/gismondine_cr.lef"
+built     = "build/gismondine_cr/views/gismondine_cr.lef"
+
+[[rebuilt]]
+committed = "views/gismondine_cr_*.lib"
+built     = "build/gismondine_cr/views/gismondine_cr_*.lib"
+
+[[rebuilt]]
+committed = "views/gismondine_cr_*.sdc"
+built     = "build/gismondine_cr/views/gismondine_cr_*.sdc"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # Feed points at the chip's bumps (specification, section 10): a 50 um lattice
 # from the block's origin, bump (i, j) at x = 25 + 50 i, y = 25 + 50 j, VDD
-# where i + j is even and VSS where it is odd. Each 16 um pad lands on its
-# rail's M9 strap of the pair beside its column (VSS centred 2.4 um west of
-# it, VDD 0.8 um east, as flow/pdn.tcl sets them), fed at the pad's centre and
-# 6 um above and below.
-
+# where i + j is even and VSS where it is odd. Under each 16 um pad lie three
+# M9 straps of its rail (flow/pdn.tcl centres a VSS and VDD pair on every
+# bump column, 3.125 um apart, pairs every 6.25 um), each fed at the pad's
+# centre and 6 um above and below.
 [power]
 sources.VDD = [
-  ["M9", 25.8, 19.0], ["M9", 25.8, 25.0], ["M9", 25.8, 31.0],
-  ["M9", 25.8, 119.0], ["M9", 25.8, 125.0], ["M9", 25.8, 131.0],
-  ["M9", 75.8, 69.0], ["M9", 75.8, 75.0], ["M9", 75.8, 81.0],
-  ["M9", 125.8, 19.0], ["M9", 125.8, 25.0], ["M9", 125.8, 31.0],
-  ["M9", 125.8, 119.0], ["M9", 125.8, 125.0], ["M9", 125.8, 131.0],
-  ["M9", 175.8, 69.0], ["M9", 175.8, 75.0], ["M9", 175.8, 81.0],
-  ["M9", 225.8, 19.0], ["M9", 225.8, 25.0], ["M9", 225.8, 31.0],
-  ["M9", 225.8, 119.0], ["M9", 225.8, 125.0], ["M9", 225.8, 131.0],
+  ["M9", 20.3125, 19.0], ["M9", 20.3125, 25.0], ["M9", 20.3125, 31.0],
+  ["M9", 20.3125, 119.0], ["M9", 20.3125, 125.0], ["M9", 20.3125, 131.0],
+  ["M9", 26.5625, 19.0], ["M9", 26.5625, 25.0], ["M9", 26.5625, 31.0],
+  ["M9", 26.5625, 119.0], ["M9", 26.5625, 125.0], ["M9", 26.5625, 131.0],
+  ["M9", 32.8125, 19.0], ["M9", 32.8125, 25.0], ["M9", 32.8125, 31.0],
+  ["M9", 32.8125, 119.0], ["M9", 32.8125, 125.0], ["M9", 32.8125, 131.0],
+  ["M9", 70.3125, 69.0], ["M9", 70.3125, 75.0], ["M9", 70.3125, 81.0],
+  ["M9", 76.5625, 69.0], ["M9", 76.5625, 75.0], ["M9", 76.5625, 81.0],
+  ["M9", 82.8125, 69.0], ["M9", 82.8125, 75.0], ["M9", 82.8125, 81.0],
+  ["M9", 120.3125, 19.0], ["M9", 120.3125, 25.0], ["M9", 120.3125, 31.0],
+  ["M9", 120.3125, 119.0], ["M9", 120.3125, 125.0], ["M9", 120.3125, 131.0],
+  ["M9", 126.5625, 19.0], ["M9", 126.5625, 25.0], ["M9", 126.5625, 31.0],
+  ["M9", 126.5625, 119.0], ["M9", 126.5625, 125.0], ["M9", 126.5625, 131.0],
+  ["M9", 132.8125, 19.0], ["M9", 132.8125, 25.0], ["M9", 132.8125, 31.0],
+  ["M9", 132.8125, 119.0], ["M9", 132.8125, 125.0], ["M9", 132.8125, 131.0],
+  ["M9", 170.3125, 69.0], ["M9", 170.3125, 75.0], ["M9", 170.3125, 81.0],
+  ["M9", 176.5625, 69.0], ["M9", 176.5625, 75.0], ["M9", 176.5625, 81.0],
+  ["M9", 182.8125, 69.0], ["M9", 182.8125, 75.0], ["M9", 182.8125, 81.0],
+  ["M9", 220.3125, 19.0], ["M9", 220.3125, 25.0], ["M9", 220.3125, 31.0],
+  ["M9", 220.3125, 119.0], ["M9", 220.3125, 125.0], ["M9", 220.3125, 131.0],
+  ["M9", 226.5625, 19.0], ["M9", 226.5625, 25.0], ["M9", 226.5625, 31.0],
+  ["M9", 226.5625, 119.0], ["M9", 226.5625, 125.0], ["M9", 226.5625, 131.0],
+  ["M9", 232.8125, 19.0], ["M9", 232.8125, 25.0], ["M9", 232.8125, 31.0],
+  ["M9", 232.8125, 119.0], ["M9", 232.8125, 125.0], ["M9", 232.8125, 131.0],
 ]
 sources.VSS = [
-  ["M9", 22.6, 69.0], ["M9", 22.6, 75.0], ["M9", 22.6, 81.0],
-  ["M9", 72.6, 19.0], ["M9", 72.6, 25.0], ["M9", 72.6, 31.0],
-  ["M9", 72.6, 119.0], ["M9", 72.6, 125.0], ["M9", 72.6, 131.0],
-  ["M9", 122.6, 69.0], ["M9", 122.6, 75.0], ["M9", 122.6, 81.0],
-  ["M9", 172.6, 19.0], ["M9", 172.6, 25.0], ["M9", 172.6, 31.0],
-  ["M9", 172.6, 119.0], ["M9", 172.6, 125.0], ["M9", 172.6, 131.0],
-  ["M9", 222.6, 69.0], ["M9", 222.6, 75.0], ["M9", 222.6, 81.0],
+  ["M9", 17.1875, 69.0], ["M9", 17.1875, 75.0], ["M9", 17.1875, 81.0],
+  ["M9", 23.4375, 69.0], ["M9", 23.4375, 75.0], ["M9", 23.4375, 81.0],
+  ["M9", 29.6875, 69.0], ["M9", 29.6875, 75.0], ["M9", 29.6875, 81.0],
+  ["M9", 67.1875, 19.0], ["M9", 67.1875, 25.0], ["M9", 67.1875, 31.0],
+  ["M9", 67.1875, 119.0], ["M9", 67.1875, 125.0], ["M9", 67.1875, 131.0],
+  ["M9", 73.4375, 19.0], ["M9", 73.4375, 25.0], ["M9", 73.4375, 31.0],
+  ["M9", 73.4375, 119.0], ["M9", 73.4375, 125.0], ["M9", 73.4375, 131.0],
+  ["M9", 79.6875, 19.0], ["M9", 79.6875, 25.0], ["M9", 79.6875, 31.0],
+  ["M9", 79.6875, 119.0], ["M9", 79.6875, 125.0], ["M9", 79.6875, 131.0],
+  ["M9", 117.1875, 69.0], ["M9", 117.1875, 75.0], ["M9", 117.1875, 81.0],
+  ["M9", 123.4375, 69.0], ["M9", 123.4375, 75.0], ["M9", 123.4375, 81.0],
+  ["M9", 129.6875, 69.0], ["M9", 129.6875, 75.0], ["M9", 129.6875, 81.0],
+  ["M9", 167.1875, 19.0], ["M9", 167.1875, 25.0], ["M9", 167.1875, 31.0],
+  ["M9", 167.1875, 119.0], ["M9", 167.1875, 125.0], ["M9", 167.1875, 131.0],
+  ["M9", 173.4375, 19.0], ["M9", 173.4375, 25.0], ["M9", 173.4375, 31.0],
+  ["M9", 173.4375, 119.0], ["M9", 173.4375, 125.0], ["M9", 173.4375, 131.0],
+  ["M9", 179.6875, 19.0], ["M9", 179.6875, 25.0], ["M9", 179.6875, 31.0],
+  ["M9", 179.6875, 119.0], ["M9", 179.6875, 125.0], ["M9", 179.6875, 131.0],
+  ["M9", 217.1875, 69.0], ["M9", 217.1875, 75.0], ["M9", 217.1875, 81.0],
+  ["M9", 223.4375, 69.0], ["M9", 223.4375, 75.0], ["M9", 223.4375, 81.0],
+  ["M9", 229.6875, 69.0], ["M9", 229.6875, 75.0], ["M9", 229.6875, 81.0],
 ]

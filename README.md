@@ -100,7 +100,9 @@ Verilog, KLayout's Python module, GNU make and Python 3 with NumPy and pytest
 | `make test` | CI: model tests, sign-off of lock, design, bench, coverage and mutants, flow through global placement, early sign-off, floorplan and scan checks, own checks with their fault cases |
 | `make place` | synthesis, floorplan, grid, scan, placement into `build/gismondine_cr/` |
 | `make cts route eco final` | clock trees, routing, timing repair on the routed database, GDS |
-| `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF, a Liberty view per corner (each written in a session of its own) and the SDC of each mode |
+| `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF and a Liberty view per corner (each corner in a session of its own) and the SDC of each mode |
+| `make refresh-views` | copies the LEF, Liberty and SDC views of the last `make views` into `views/`, which sign-off compares with a fresh build |
+| `make compare-views` | each corner's Liberty view beside the routed block's own timing, failing beyond 5 ps |
 | `make signoff` | every stage from a clean checkout, the views, then `signoff run` and the project's own checks (`scripts/signoff_checks.sh`) |
 | `python3 model/make_cases.py` | regenerates the testbench cases under `tests/cases/` from the reference model |
 
@@ -121,4 +123,5 @@ content of its inputs changes.
 | `flow/` | flow settings and scripts: floorplan, pins, grid, scan, clocks, ECO, views |
 | `scripts/` | own checks, table generators, layout picture |
 | `signoff/` | sign-off configuration, locked limits, pending list |
+| `views/` | generated hand-off views that the chip's top level reads: abstract, timing per corner, constraints per mode |
 | `runs/` | run table, run records, layout pictures |

@@ -10,6 +10,8 @@ work=${WORK:-build/gismondine_cr}
 results=${RESULTS:-$work/results/asap7/gismondine_cr/base}
 final=$work/final.odb
 out=build/signoff_checks
+signoff_out=${SIGNOFF_OUT:-build/signoff/full}
+analyses=${ANALYSES:-runs/analyses}
 mkdir -p "$out"
 passed=0
 failed=0
@@ -48,6 +50,11 @@ openroad_run() {
   openroad -no_splash -no_init -threads 2 -exit "$@"
 }
 
+# Sign-off's own extraction, one file per corner
+spef() {
+  echo "$signoff_out/parasitics/$(case $1 in slow) echo SS;; fast) echo FF;; esac).spef"
+}
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
@@ -64,21 +71,57 @@ step clock-fault "mkdir -p build/clock_fault && ODB=$final FAULTY=build/clock_fa
     openroad_run scripts/clock_targets.tcl"
 
 # ----------------------------------------------------------------------------
-# Capture mode: every functional endpoint timed, exceptions counted
+# North port registers
 # ----------------------------------------------------------------------------
-sdc_commands() {
-  local file=$1 line
-  while IFS= read -r line; do
-    if [[ $line =~ ^source\ (constraints/[a-z_]+\.sdc) ]]; then
-      sdc_commands "${BASH_REMATCH[1]}"
-    elif [[ $line =~ ^set_(false_path|multicycle_path|max_delay|min_delay) ]]; then
-      echo "$file: $line"
-    fi
-  done < "$file"
-}
+for mode in func capture; do
+  for corner in slow fast; do
+    step "north-$mode-$corner" "ODB=$final SPEF=$(spef $corner) CORNER=$corner MODE=$mode OUT=$out/north \
+      openroad_run scripts/north_ports.tcl"
+  done
+done
+step north-table "\${PYTHON_EXE:-python3} scripts/north_ports.py $out/north $analyses"
+step north-fault "mkdir -p build/north_fault && ODB=$final FAULTY=build/north_fault/faulty.odb \
+  openroad_run tests/cases/north_fault.tcl && \
+  must_fail_with 'FAIL tr_lock:' ODB=build/north_fault/faulty.odb CORNER=slow MODE=func OUT=build/north_fault \
+    openroad_run scripts/north_ports.tcl"
+
+# ----------------------------------------------------------------------------
+# Lane broadcast
+# ----------------------------------------------------------------------------
+for corner in slow fast; do
+  step "lane-broadcast-$corner" "ODB=$final SPEF=$(spef $corner) CORNER=$corner MODE=func OUT=$analyses \
+    openroad_run scripts/lane_broadcast.tcl"
+done
+step lane-broadcast-fault "mkdir -p build/lane_fault && \
+  sed 's/-period 1033.4/-period 200.0/' constraints/clocks.sdc > build/lane_fault/clocks.sdc && \
+  sed 's#^source constraints/clocks.sdc#source build/lane_fault/clocks.sdc#' constraints/func.sdc > build/lane_fault/func.sdc && \
+  must_fail_with 'FAIL u0: slack' ODB=$final SPEF=$(spef slow) CORNER=slow MODE=func SDC=build/lane_fault/func.sdc \
+    OUT=build/lane_fault openroad_run scripts/lane_broadcast.tcl"
+
+# ----------------------------------------------------------------------------
+# Capture mode: every functional endpoint timed, exceptions and reasons
+# ----------------------------------------------------------------------------
 step constrained-capture "MODE=capture ODB=$final openroad_run scripts/check_placed.tcl"
-step exceptions-capture "test -f constraints/capture.sdc && sdc_commands constraints/capture.sdc > $out/exceptions_capture.txt; \
-  cat $out/exceptions_capture.txt; echo \"\$(wc -l < $out/exceptions_capture.txt) exception commands in capture mode\""
+step exceptions-capture "ODB=$final OUT=$analyses openroad_run scripts/capture_exceptions.tcl"
+step exceptions-capture-fault "mkdir -p build/exceptions_fault && \
+  { cat constraints/capture.sdc; echo; echo 'set_false_path -hold -from [get_ports ch_valid]'; } \
+    > build/exceptions_fault/capture.sdc && \
+  must_fail_with 'set_false_path has no written reason' ODB=$final SDC=build/exceptions_fault/capture.sdc \
+    OUT=build/exceptions_fault openroad_run scripts/capture_exceptions.tcl"
+
+# ----------------------------------------------------------------------------
+# Power per rail and IR maps, from sign-off's outputs
+# ----------------------------------------------------------------------------
+step power-rails "\${PYTHON_EXE:-python3} scripts/power_rails.py $signoff_out signoff/gismondine_cr.limits.toml $analyses"
+step power-rails-fault "mkdir -p build/power_fault/power && cp $signoff_out/report.json build/power_fault/ && \
+  sed '100s/\t[^\t]*\$/\tlost/' $signoff_out/power/instances.tsv > build/power_fault/power/instances.tsv && \
+  must_fail_with 'line 100 unparsed' \${PYTHON_EXE:-python3} scripts/power_rails.py build/power_fault \
+    signoff/gismondine_cr.limits.toml build/power_fault"
+for rail in VDD VSS; do
+  step "ir-map-$rail" "\${PYTHON_EXE:-python3} scripts/ir_map.py $signoff_out/ir/$rail.voltage.csv $analyses/ir_$rail.png $rail"
+done
+step ir-map-fault "mkdir -p build/ir_fault && sed '100s/,[^,]*\$/,lost/' $signoff_out/ir/VDD.voltage.csv > build/ir_fault/VDD.voltage.csv && \
+  must_fail_with 'line 100 unparsed' \${PYTHON_EXE:-python3} scripts/ir_map.py build/ir_fault/VDD.voltage.csv build/ir_fault/VDD.png VDD"
 
 # ----------------------------------------------------------------------------
 # Simulations of the final netlist
@@ -91,8 +134,8 @@ step crossing-skew "scripts/crossing_skew.sh"
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-step views "for file in gismondine_cr.gds gismondine_cr.lef gismondine_cr.v gismondine_cr.spef \
-  gismondine_cr_slow.lib gismondine_cr_fast.lib gismondine_cr_func.sdc gismondine_cr_shift.sdc \
+step views "for file in gismondine_cr.gds gismondine_cr.lef gismondine_cr.v gismondine_cr_slow.spef \
+  gismondine_cr_fast.spef gismondine_cr_slow.lib gismondine_cr_fast.lib gismondine_cr_func.sdc gismondine_cr_shift.sdc \
   gismondine_cr_capture.sdc; do test -s $work/views/\$file || { echo missing \$file; exit 1; }; done"
 
 echo "$passed passed, $failed failed"

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# forwarding.sh : bench run with the state-forwarding probes on RTL
+# forwarding.sh : bench runs with the state-forwarding probes on RTL
 # ============================================================================
 # Usage: scripts/forwarding.sh [RTL_DIRECTORY]
 set -euo pipefail
@@ -30,8 +30,23 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   "$rtl"/*.sv tb/gismondine_cr_tb.sv \
   > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; echo "FORWARDING FAIL: build"; exit 1; }
 
+# Runs, each with the tight forwards it must show
+status=0
+forward_run() {
+  local name=$1 log=$work/$1.log
+  shift
+  "$work/obj/bench" "$@" > "$log" 2>&1 || true
+  awk -v name="$name" '
+    /forwarding|same-channel runs:/ { if (forwarding_shown++ < 12) print name ": " $0; next }
+    /^BENCH/ { verdict = $0; if (other_shown++ < 8) print name ": " $0 }
+    END { if (other_shown > 8) print name ": " verdict }' "$log"
+  grep -q '^BENCH' "$log" || tail -n 5 "$log" | sed "s/^/$name: /"
+  [ "$(grep -E '^BENCH' "$log" | tail -n 1)" = "BENCH PASS" ] || status=1
+}
+
 # The tracked channel of the slip case sends its pairs two slots apart whenever
-# two wait in the buffer, which is the tightest forward the slot rule allows
-"$work/obj/bench" +test=slip +forward_minimum=1000 +period_ns=1.0334 > "$work/run.log" 2>&1 || true
-grep -E '^BENCH|forwarding' "$work/run.log" | head -20
-[ "$(grep -E '^BENCH' "$work/run.log" | tail -n 1)" = "BENCH PASS" ]
+# two wait in the buffer. The acq420 case in same-channel runs of two sends the
+# second pair of every run two slots behind the first, for all four channels.
+forward_run slip +test=slip +forward_minimum=1000 +period_ns=1.0334
+forward_run acq420-runs +test=acq420 +same_channel_runs +forward_minimum=800 +period_ns=1.0334
+[ $status -eq 0 ]

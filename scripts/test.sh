@@ -68,14 +68,16 @@ function_started=$(date +%s)
 function_pid=$!
 
 # Forwarding probes on the RTL and on a copy with the forward one cycle late,
-# beside the flow, about three minutes each
+# beside the flow, about three minutes each. Both runs of the late copy must
+# fail on the forwarding assertion itself.
 forwarding_started=$(date +%s)
 ( FORWARDING_WORK=build/forwarding FORWARDING_JOBS=2 scripts/forwarding.sh ) \
   > "$out/forwarding.log" 2>&1 &
 forwarding_pid=$!
 ( tests/cases/forward_fault.sh build/forward_fault/rtl && \
-  must_fail_with 'forwarding: channel' FORWARDING_WORK=build/forward_fault FORWARDING_JOBS=2 \
-    scripts/forwarding.sh build/forward_fault/rtl ) \
+  must_fail_with 'acq420-runs: BENCH FAIL: forwarding: channel' FORWARDING_WORK=build/forward_fault \
+    FORWARDING_JOBS=2 scripts/forwarding.sh build/forward_fault/rtl && \
+  grep -q '^BENCH FAIL: forwarding: channel' build/forward_fault/slip.log ) \
   > "$out/forwarding-fault.log" 2>&1 &
 forwarding_fault_pid=$!
 

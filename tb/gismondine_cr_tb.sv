@@ -1548,13 +1548,92 @@ module gismondine_cr_tb;
   // ==========================================================================
   // Runs: acquisition and slip
   // ==========================================================================
+  // With +same_channel_runs the case is played in runs of two pairs per
+  // channel at 1% above nominal, the longest run the interface specification
+  // sustains (section 6). The model holds because each channel keeps its own
+  // order and the header slots are claimed hundreds of pairs apart.
+  bit same_channel_runs = 1'b0;
+
+  function automatic bit arrange_same_channel_runs(input string name);
+    logic [47:0] lines [32][$];
+    bit          seen [32];
+    int          order [$];
+    int          taken, run_length, longest_run, behind_own, previous_channel;
+    bit          left;
+
+    // lines by channel
+    /* verilator unroll_disable */
+    for (int n = 0; n < stimulus_count; n++) begin
+      int channel;
+      channel = int'(stimulus[n][36:32]);
+      if (!seen[channel]) begin
+        seen[channel] = 1'b1;
+        order.push_back(channel);
+      end
+      lines[channel].push_back(stimulus[n]);
+    end
+    /* verilator unroll_disable */
+    foreach (order[k])
+      if (lines[order[k]].size() % 2 != 0) begin
+        fail($sformatf("case %s: channel %0d has an odd number of samples and cannot be played in pairs",
+                       name, order[k]));
+        return 1'b0;
+      end
+
+    // two pairs of each channel in turn
+    taken = 0;
+    do begin
+      left = 1'b0;
+      /* verilator unroll_disable */
+      foreach (order[k]) begin
+        /* verilator unroll_disable */
+        for (int line = 0; line < 4 && lines[order[k]].size() > 0; line++)
+          stimulus[taken++] = lines[order[k]].pop_front();
+        if (lines[order[k]].size() > 0)
+          left = 1'b1;
+      end
+    end while (left);
+
+    // runs as played
+    run_length       = 0;
+    longest_run      = 0;
+    behind_own       = 0;
+    previous_channel = -1;
+    /* verilator unroll_disable */
+    for (int n = 0; n < taken; n += 2) begin
+      int channel;
+      channel = int'(stimulus[n][36:32]);
+      if (channel == previous_channel) begin
+        run_length++;
+        behind_own++;
+      end else
+        run_length = 1;
+      if (run_length > longest_run)
+        longest_run = run_length;
+      previous_channel = channel;
+    end
+    if (taken != stimulus_count || longest_run != 2) begin
+      fail($sformatf("case %s: arranged %0d of %0d samples with a longest same-channel run of %0d pairs, not 2",
+                     name, taken, stimulus_count, longest_run));
+      return 1'b0;
+    end
+    note($sformatf("case %s in same-channel runs: %0d of %0d pairs right behind a pair of their channel",
+                   name, behind_own, taken / 2));
+    return 1'b1;
+  endfunction
+
   task automatic run_model_case(input string name, input bit need_lock);
     if (!load_case(name))
       return;
     load_summary_offsets(name);
     if (need_lock)
       check_case_locked(name);
-    run_case(name, 1'b0, 0.0);
+    if (same_channel_runs) begin
+      if (!arrange_same_channel_runs(name))
+        return;
+      run_case({name, " in same-channel runs"}, 1'b1, NOMINAL_PER_CH_CYCLE * 1.01);
+    end else
+      run_case(name, 1'b0, 0.0);
     if (need_lock) begin
       /* verilator unroll_disable */
       for (int c = 0; c < 32; c++)
@@ -2892,7 +2971,9 @@ module gismondine_cr_tb;
   // The probes reach into the RTL and are left out of netlist runs, where
   // these names are gone. A pair's new phase and frequency must be the ones
   // the next pair of its channel derotates with, at most eight cycles after
-  // the state read (specification, section 8).
+  // the state read (specification, section 8). The tight cases that a
+  // minimum asks for are those whose pair came right behind the previous pair
+  // of its channel on the input.
 `ifdef GISMONDINE_PROBES
   localparam int FORWARD_LIMIT_CYCLES = 8;
   localparam int STATE_FIELD          = 48;
@@ -2905,8 +2986,11 @@ module gismondine_cr_tb;
   logic [23:0] used_frequency  [32];
   bit          used_tracking   [32];
   longint      used_cycle      [32];
+  bit          behind_own      [32][$];
+  int          entry_channel   = -1;
   longint      forward_checks  = 0;
   longint      forward_tight   = 0;
+  longint      forward_runs    = 0;
   int          forward_minimum = 0;
 
   always @(posedge clk_smp) begin
@@ -2915,9 +2999,19 @@ module gismondine_cr_tb;
       foreach (loop_known[c]) begin
         loop_known[c] = 1'b0;
         used_cycle[c] = -1000;
+        behind_own[c].delete();
       end
+      entry_channel = -1;
     end else begin
       int channel;
+
+      // Pairs enter the lookahead in their input order, so an entry whose
+      // channel matches the entry before it came right behind that pair.
+      if (dut.pipeline.pair_valid === 1'b1 && dut.pipeline.pair_ready === 1'b1) begin
+        channel = int'(dut.pipeline.pair_data[60:56]);
+        behind_own[channel].push_back(channel == entry_channel);
+        entry_channel = channel;
+      end
 
       // write-back of a pair, slot cycle 1 of the slot after next
       if (dut.pipeline.phase1 === 1'b1 && dut.pipeline.valid7 === 1'b1) begin
@@ -2934,7 +3028,14 @@ module gismondine_cr_tb;
         longint distance;
         logic [23:0] phase_in;
         logic [23:0] frequency_in;
+        bit          follows;
         channel      = int'(dut.pipeline.channel1);
+        follows      = 1'b0;
+        if (behind_own[channel].size() == 0)
+          fail($sformatf("forwarding: a pair of channel %0d reached the NCO stage without entering the lookahead",
+                         channel));
+        else
+          follows = behind_own[channel].pop_front();
         phase_in     = dut.pipeline.state_forwarded[23:0];
         frequency_in = dut.pipeline.state_forwarded[47:24];
         distance     = smp_cycle - (used_cycle[channel] - 2);
@@ -2947,8 +3048,11 @@ module gismondine_cr_tb;
             fail($sformatf("forwarding: channel %0d derotates with phase %06h and frequency %06h, not %06h and %06h from its pair whose state was read %0d cycles earlier",
                            channel, phase_in, frequency_in, loop_phase[channel], loop_frequency[channel],
                            distance));
-          else if (distance == FORWARD_LIMIT_CYCLES && loop_corrected[channel])
+          else if (distance == FORWARD_LIMIT_CYCLES && loop_corrected[channel]) begin
             forward_tight++;
+            if (follows)
+              forward_runs++;
+          end
         end
         used_phase[channel]     = phase_in;
         used_frequency[channel] = frequency_in;
@@ -2961,10 +3065,11 @@ module gismondine_cr_tb;
 
   // A run asked for a minimum fails when the tight case did not occur
   function automatic void check_forwarding();
-    note($sformatf("forwarding: %0d pairs checked, %0d of them %0d cycles after a tracked pair of their channel with a phase error",
-                   forward_checks, forward_tight, FORWARD_LIMIT_CYCLES));
-    if (forward_tight < forward_minimum)
-      fail($sformatf("forwarding: %0d tight cases, fewer than the %0d asked for", forward_tight, forward_minimum));
+    note($sformatf("forwarding: %0d pairs checked, %0d of them %0d cycles after a tracked pair of their channel with a phase error, %0d of those right behind that pair on the input",
+                   forward_checks, forward_tight, FORWARD_LIMIT_CYCLES, forward_runs));
+    if (forward_runs < forward_minimum)
+      fail($sformatf("forwarding: %0d tight cases right behind a pair of their channel, fewer than the %0d asked for",
+                     forward_runs, forward_minimum));
   endfunction
 `endif
 
@@ -3005,6 +3110,7 @@ module gismondine_cr_tb;
     void'($value$plusargs("seed=%d", seed));
     debug_trace = $test$plusargs("trace");
     void'($value$plusargs("max_fail=%d", print_limit));
+    same_channel_runs = $test$plusargs("same_channel_runs");
 `ifdef GISMONDINE_PROBES
     void'($value$plusargs("forward_minimum=%d", forward_minimum));
 `endif
@@ -3013,7 +3119,10 @@ module gismondine_cr_tb;
     player_clear();
     #1.0;
     checks_on = 1'b1;
-    run_selected();
+    if (same_channel_runs && test_name != "acq420")
+      fail($sformatf("+same_channel_runs applies to the acq420 run only, not to %s", test_name));
+    else
+      run_selected();
     end_run();
   end
 

@@ -87,8 +87,8 @@ model's own tests (``model/test_model.py``) and of the project's scripts.
        start one symbol early; the PN is then shifted by one and every step
        is wrong.
      - serious
-     - The sweep tests PN phases d = -1, 0, +1 and corrects frame_pos by the
-       best d.
+     - The sweep tests PN phases d = -2, -1, 0, +1 and +2 and corrects
+       frame_pos by the best d.
      - acq945, acq420; model test of a forced one-symbol error
    * - C2
      - A sample clock 20 ppm off the transmitter's slips the symbol count by

@@ -30,7 +30,15 @@ foreach file [glob flow/*.mk] {
 # ----------------------------------------------------------------------------
 # Outline and utilization
 # ----------------------------------------------------------------------------
-if {[dict get $settings CORE_UTILIZATION] != 52} { fail "starting utilization is [dict get $settings CORE_UTILIZATION]%, not 52%" }
+# The outline is fixed in flow/floorplan.mk and must be the database's
+foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+  if {![dict exists $settings $name]} { fail "$name is not set in the flow settings"; continue }
+  set wanted [lmap value [dict get $settings $name] { expr {round($value * $dbu)} }]
+  set actual [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$wanted ne $actual} { fail "$name is $actual in the database, $wanted in the settings" }
+}
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+if {$die_area > 38000.0} { fail "die area [format %.0f $die_area] um2 over 38,000 um2" }
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {$aspect < 1.8 || $aspect > 2.2} { fail "core is [format %.2f $aspect]:1, not about 2:1 with the long side north" }
 

@@ -33,4 +33,8 @@ foreach {bpin offset} [list $first $shift $second [expr {-$shift}]] {
 
 [$block findBTerm scan_out\[3\]] disconnect
 
+# An outline that no longer matches the flow's settings
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 2000}] [$die yMax]]
+
 write_db $::env(FAULTY)

@@ -191,7 +191,13 @@ for {set attempt 1} {1} {incr attempt} {
   keep_wired_nets
   utl::warn FLW 965 "eco: DRT-1231 on [dict keys $blocked], routing again"
 }
-set violations [llength [regexp -all -inline -line {^violation type} [read [open $drc_report]]]]
+# A clean route may leave no report behind
+set violations 0
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  set violations [llength [regexp -all -inline -line {^violation type} [read $report]]]
+  close $report
+}
 
 # Fill and supplies
 set fill_masters {}

@@ -45,7 +45,7 @@ CTS_IN       = flow/cts.mk flow/clock.tcl flow/post_cts.tcl
 GROUTE_IN    = flow/route.mk flow/global_route.tcl
 ROUTE_IN     = flow/route.mk
 ECO_IN       = flow/eco.tcl flow/views.tcl
-FINAL_IN     = flow/final.mk flow/final.tcl flow/eco_hold_vt.tcl
+FINAL_IN     = flow/final.mk flow/final.tcl flow/eco_hold_vt.tcl flow/def_stubs.py
 
 define content_hash
 	@mkdir -p $(STAMPS)
@@ -143,6 +143,8 @@ eco: $(WORK)/eco.odb
 $(WORK)/eco.odb: $(STAMPS)/eco.hash | $(WORK)/route.odb
 	cp $(WORK)/route.odb $(WORK)/eco_open.odb
 	for corner in fast slow; do \
+	  $(STAGE_ENV) CORNER=$$corner EXTRACT=1 DONT_USE="$(DONT_USE)" $(ECO_OPENROAD) flow/eco.tcl \
+	    > $(WORK)/eco_extract_$$corner.log 2>&1 || { tail -20 $(WORK)/eco_extract_$$corner.log; exit 1; }; \
 	  $(STAGE_ENV) CORNER=$$corner DONT_USE="$(DONT_USE)" $(ECO_OPENROAD) flow/eco.tcl \
 	    > $(WORK)/eco_$$corner.log 2>&1 || { tail -20 $(WORK)/eco_$$corner.log; exit 1; }; \
 	  grep -E '^eco |FLW-096' $(WORK)/eco_$$corner.log; \
@@ -155,6 +157,7 @@ $(WORK)/final.odb: $(STAMPS)/final.hash | $(WORK)/eco.odb
 	$(ORFS) do-finish
 	$(STAGE_ENV) $(OPENROAD) flow/eco_hold_vt.tcl > $(WORK)/eco_hold_vt.log 2>&1 || { tail -20 $(WORK)/eco_hold_vt.log; exit 1; }
 	grep -E 'FLW-097' $(WORK)/eco_hold_vt.log
+	python3 flow/def_stubs.py $(RESULTS)/6_final.def
 	$(ORFS) do-gds
 	cp $(RESULTS)/6_final.odb $@
 	$(call stage_report,final)

@@ -677,8 +677,8 @@ is odd, each with a 16 um pad. Static IR drop stays within 3% per rail, with
 3 mW per 256x64 macro and for the register file, and 5 mW per 256x128 macro
 and for the 64x256, on top of each macro's own power in the workload.
 
-The grid is sized from the current budget below, at the power of the first
-full layout (98.4 mW, 141 mA per rail). The macros draw 79% of it through
+The grid is sized from the current budget below, at the power that sign-off
+found on run 09's layout (98.4 mW, 141 mA per rail). The macros draw 79% of it through
 their M4 supply bars, so the macro grid carries the densest currents.
 
 =====================  ===========  ===============================================
@@ -693,9 +693,9 @@ one VDD bump           17.6 mA      three M9 straps under its pad
 one VSS bump           20.1 mA      three M9 straps under its pad
 =====================  ===========  ===============================================
 
-The layers and their share of the drop are listed in the next table. Sheet
-resistances are the kit's (M7 to M9 at 0.40 ohm per square, M5 at 0.46, M4 at
-0.49), and a V4 or V5 cut has 11.8 ohm.
+The straps of each layer are listed in the next table. Sheet resistances are
+the kit's (M7 to M9 at 0.40 ohm per square, M5 at 0.46, M4 at 0.49), and a V4
+or V5 cut has 11.8 ohm.
 
 =====  ========================================  =====================================
 layer  straps per rail                           role
@@ -707,11 +707,27 @@ M6     0.288 um every 5.4 um, 2.16 um on macros  across the cell rows and macros
 M5     0.12 um every 5.4 um, 1.08 um on macros   to the cell rails and macro bars
 =====  ========================================  =====================================
 
-Spreading from a pad into the M8 and M9 mesh takes about 4 mV, the macro
-grid a few mV more at the register file, whose 12 mA enter through eight M5
-straps and about 150 V4 cuts. The M9 straps come in VSS and VDD pairs every
-6.25 um, a pair centred on every bump column with its straps 3.125 um apart,
-so that three straps of each rail pass under every pad. The drop analysis
+The drop of each group of layers was found by making the layers above it
+lossless in the flow's drop analysis (scripts/grid_drop.tcl), on run 09's
+placement and power. The next table gives the worst VDD drop that each group
+adds, for run 09's grid (1.6 um M8 and M9 straps every 25 um, one M5 and M6 pair every
+5.4 um over the macros) and for this grid.
+
+=====================  ===========  ===========
+layers                 first grid   this grid
+=====================  ===========  ===========
+M8, V8, M9             5.72%        0.61%
+M5 to M7 and V5 to V7  2.73%        0.13%
+V4                     0.28%        0.02%
+M1 to M4 and V1 to V3  0.65%        0.58%
+whole grid             9.38%        1.34%
+=====================  ===========  ===========
+
+Spreading from a pad into the M8 and M9 mesh takes about 4 mV, and the
+register file's 12 mA enter through eight M5 straps and about 150 V4 cuts.
+The M9 straps come in VSS and VDD pairs every 6.25 um, a pair centred on every
+bump column with its straps 3.125 um apart, so that three straps of each rail
+pass under every pad. The drop analysis
 feeds each rail on each of its straps under each of its pads, at the pad's
 centre and 6 um above and below. SLVT cells
 are at most 35% of cells.

@@ -11,16 +11,22 @@ source flow/views.tcl
 set_dont_use $::env(DONT_USE)
 
 # Parasitics through a SPEF file
-# The extractor's own annotation read run 09's fast-corner hold 19 ps and
-# setup 58 ps away from the same SPEF read back, which sign-off matches.
-# The SPEF is read before and after the constraints, as sign-off reads it:
-# the port budgets need the wires, and once they have asked for arrivals
-# the timer misses later loads.
+# The extractor drops the router's patches from the database, so it runs in
+# a session of its own (EXTRACT=1) that writes the SPEF and no database; run
+# 10's first build lost every patch here and failed DRC by 23,595 M2 areas.
+# Its own annotation also read run 09's fast-corner hold 19 ps and setup
+# 58 ps away from the same SPEF read back, which sign-off matches. The SPEF
+# is read before and after the constraints, as sign-off reads it: the port
+# budgets need the wires, and once they have asked for arrivals the timer
+# misses later loads.
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set spef $::env(WORK)/eco_$corner.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-write_spef $spef
+if {[info exists ::env(EXTRACT)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  exit
+}
 read_spef $spef
 
 set ::clock_tree_built 1
@@ -213,8 +219,9 @@ set antennas [check_antennas -report_file $::env(WORK)/eco_${corner}_antennas.rp
 utl::info FLW 962 [format "eco: %d nets rerouted in %d s, %d routing violations, %d antenna violations" \
   [dict size $touched] [expr {[clock seconds] - $start}] $violations $antennas]
 
+write_db $database
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 write_spef $spef
 read_spef $spef
 timing_summary after
-write_db $database

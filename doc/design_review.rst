@@ -122,6 +122,19 @@ model's own tests (``model/test_model.py``) and of the project's scripts.
        entry; with the request five edges late it reports stale entries.
        reset_ch and reset_sweep cover the rest, but give both synchronizers
        the same latency
+   * - G1
+     - Found by sign-off's gate-level run of clock_controllers on run 09's
+       final netlist, not by the review: during the scan_clk pulses reg_ack
+       and reg_rdata come from chain flip-flops, and after test mode every
+       chain flip-flop holds chain data, which the plan did not settle.
+     - moderate
+     - Specification 9.2 and interface specification section 5: the ports
+       carry chain data while test_mode is 1, and both resets are held low
+       together for four cycles of each clock before mission traffic. No
+       RTL change.
+     - clock_controllers, which now applies that sequence and then checks
+       every register's reset value, all 32 channels and a 64-pair burst;
+       gate-level runs on run 09's and run 10's final netlists
 
 2 Items left to the implementation
 ==================================
@@ -141,20 +154,22 @@ figures; the table gives the figure that later runs measured.
      - run
    * - lane cell count
      - about 3,300 cells per lane
-     - 4,057 per lane at eight lanes; six lanes chosen, 67,855 cells for the
-       frozen RTL (specification section 11)
-     - 00, 09
+     - 4,057 per lane at eight lanes; six lanes chosen, 68,166 cells
+       synthesized from the frozen RTL and 66,727 routed (specification
+       section 11)
+     - 00, 10
    * - SLVT share
      - at most 35% of cells
-     - 4.7% of 70,199 cells after routing
-     - 09
+     - SLVT_SHARE after routing
+     - 10
    * - clock insertion delay
      - at most 350 ps, controller included
-     - clk_smp 324.6 ps, clk_ch 183.6 ps at SS after routing, controllers
+     - clk_smp 326.3 ps, clk_ch 181.7 ps at SS after routing, controllers
        included; 407.2 ps for clk_smp before the clock path moved to SLVT
-     - 06 to 09
+     - 06 to 10
    * - static IR drop
      - at most 3% per rail
-     - 9.33% on VDD and 7.64% on VSS at the macros with the chip's bumps as
-       sources: missed, listed open
-     - 09
+     - 1.39% on VDD and 1.49% on VSS with the chip's bumps as sources, after
+       the grid was sized from a current budget (specification section 10);
+       9.33% and 7.64% with run 09's grid
+     - 09, 10

@@ -18,9 +18,10 @@ ports and registers are those of the block specification and the interface
 specification. These notes give what the chip's top level needs to place,
 connect, time, test and power it.
 
-Every figure below names the run that made it. Run 09 is the first full build
-to GDS, from the RTL of commit 7e95cba. The frozen RTL has not yet been laid
-out (section 10).
+Every figure below names the run that made it. Run 10 is the build of the
+frozen RTL of commit ebf644f to GDS, with the power grid of the block
+specification, section 10, and a clock buffer of its own for each macro. Run 09,
+the first full build, came from the RTL of commit 7e95cba.
 
 2 Hand-off views
 ================
@@ -79,28 +80,29 @@ corner. It holds every arc to the block timed without derates and to the
 block as sign-off times it, with the model's clock-to-output derated by 5%,
 and fails when any arc differs by more than 5 ps. The table gives the largest
 difference of the model per port group, model less block, at the 10 fF
-sign-off load (run 09). A negative figure is optimistic at the top.
+sign-off load (run 10). A negative figure is optimistic at the top.
 
 ==========  ================  ==============  ==============  ==============  ==============
 ports       arc               SS, no derate   SS, sign-off    FF, no derate   FF, sign-off
 ==========  ================  ==============  ==============  ==============  ==============
-ch\_        setup             0.0 ps          -12.6 ps        0.0 ps          -7.2 ps
-ch\_        hold              0.0 ps          -13.0 ps        0.0 ps          -7.4 ps
-reg\_       setup             0.0 ps          -19.8 ps        0.0 ps          -12.7 ps
-rst\_       setup             0.0 ps          -13.8 ps        0.0 ps          -9.6 ps
-tr\_        clock to output   -30.1 ps        -31.6 ps        -15.5 ps        -16.3 ps
-reg\_       clock to output   -72.1 ps        -75.7 ps        -29.1 ps        -30.6 ps
-scan_out    clock to output   -43.5 ps        -45.7 ps        -23.6 ps        -24.8 ps
+ch\_        setup             0.0 ps          -12.8 ps        0.0 ps          -7.2 ps
+ch\_        hold              0.0 ps          -13.1 ps        0.0 ps          -7.5 ps
+reg\_       setup             0.0 ps          -20.5 ps        0.0 ps          -13.1 ps
+rst\_       setup             0.0 ps          -15.1 ps        0.0 ps          -10.5 ps
+tr\_        clock to output   -32.8 ps        -34.5 ps        -17.8 ps        -18.7 ps
+reg\_       clock to output   -18.5 ps        -19.4 ps        -10.7 ps        -11.3 ps
+scan_out    clock to output   -94.1 ps        -98.8 ps        -53.3 ps        -55.9 ps
 ==========  ================  ==============  ==============  ==============  ==============
 
 The input arcs equal the block's timing without derates. The derates that
-the model leaves out make them up to 19.8 ps optimistic at SS, which no cell
+the model leaves out make them up to 20.5 ps optimistic at SS, which no cell
 derate at the top can restore on a check. The clock-to-output arcs fall short
-of the block's timing even without derates, by up to 72.1 ps at SS on the
-register port, and the cause is still open (section 10). Run 09's views
-therefore fail the comparison at both corners. Until they pass, the top keeps
-20 ps of extra setup and hold margin on the block's inputs and takes each
-output's timing from its budget in section 5 rather than from the model.
+of the block's timing even without derates, by up to 32.8 ps at SS on the
+tr\_ port, 18.5 ps on the register port and 94.1 ps on scan_out, and the
+cause is still open (section 10). Run 10's views therefore fail the
+comparison at both corners. Until they pass, the top keeps 21 ps of extra
+setup and hold margin on the block's inputs and takes each output's timing
+from its budget in section 5 rather than from the model.
 
 The model has one clock-to-output delay for each output edge, the late one.
 The earliest change at an output comes sooner, so a hold check at the
@@ -111,17 +113,16 @@ receiving partition uses the block's own budget, an output delay of 0 ps
 ====================
 
 The die is 273.46 x 138.73 um (37,938 um2) and the core 269.41 x 134.46 um
-(run 09). The block's origin goes on a point of the chip's 50 um bump lattice,
+(run 10). The block's origin goes on a point of the chip's 50 um bump lattice,
 so that its bumps stand over its M9 strap pairs (section 7). Placed elsewhere,
 its drop figure no longer holds.
 
 The block routes signals on M1 to M7 and its power straps on M8 and M9. The
-abstract obstructs M1 to M9 over the whole core, from (0, 0.796) to
-(271.458, 138.732) um, so the top routes nothing across the block and reaches
-it only at its edge pins and through the bumps on its M9 straps. The top's
-channel along the north edge carries 78
-pins on M5 at about 3.3 um pitch, and its channel along the west edge 96 pins
-on M4 at 0.576 um pitch.
+abstract obstructs M1 to M9 over the whole core, from (0, 0.373) to
+(271.478, 138.732) um (run 10), so the top routes nothing across the block
+and reaches it only at its edge pins and through the bumps on its M9 straps.
+The top's channel along the north edge carries 78 pins on M5 at about 3.3 um
+pitch, and its channel along the west edge 96 pins on M4 at 0.576 um pitch.
 
 4 Pin map
 =========
@@ -134,7 +135,7 @@ channelizer input and the timing-recovery output interleave bit by bit from
 west to east, and the two clock pins take a gap at the centre of the bus.
 Every pin is an M5 shape of 0.024 x 0.24 um on the die's top edge at
 y = 138.732 um. The table gives the order with the centre x of the first and
-last pin of each group (run 09).
+last pin of each group (run 10, the same as run 09).
 
 =====  ======================================================  =========  =========
 order  pins, west to east                                      first x    last x
@@ -161,7 +162,7 @@ The register port runs from the top of the west edge downwards, and the test
 and reset pins follow after a gap of 4 um. Every pin is an M4 shape of
 0.24 x 0.024 um on the die's left edge at x = 0, at a pitch of 0.576 um. The
 table gives the order with the centre y of the first and last pin of each
-group (run 09).
+group (run 10, the same as run 09).
 
 =====  ====================================================  =========  =========
 order  pins, top to bottom                                   first y    last y
@@ -177,9 +178,18 @@ order  pins, top to bottom                                   first y    last y
 4.3 Supply pins
 ---------------
 
-VDD and VSS are pins on M9 only, ten straps each, 1.6 um wide and running from
-y = 2.151 to 136.629 um. The VDD straps start at x = 25 + 25 k um and the VSS
-straps at x = 21.8 + 25 k um, for k = 0 to 9 (run 09).
+VDD and VSS are pins on M9 only, in vertical straps 2 um wide. The straps
+come in pairs every 6.25 um, and a pair is centred on every bump column at
+x = 25 + 50 i um, its VSS strap 1.5625 um west and its VDD strap 1.5625 um
+east of the column, each rounded to the 1 nm grid. The table gives the
+straps by their centres (run 10).
+
+=====  ======  ========================================  ======================
+rail   straps  centre x (um)                             y (um)
+=====  ======  ========================================  ======================
+VDD    43      7.813 + 6.25 k, for k = 0 to 42           2.151 to 136.629
+VSS    43      4.688 + 6.25 k, for k = 0 to 42           2.151 to 136.938
+=====  ======  ========================================  ======================
 
 5 Port budgets
 ==============
@@ -211,6 +221,10 @@ scan_en               0                              1                          
 test_mode             0                              1                              1
 ====================  =============================  =============================  =============================
 
+With these budgets the block's worst setup slack is +37.1 ps at SS, in func
+and in capture, and its worst hold slack is +4.9 ps at FF in every mode (run
+10, sign-off).
+
 The register port is asynchronous and uses a four-phase handshake (interface
 specification, section 4.1). The master sets reg_write, reg_addr and
 reg_wdata at least 2 ns before it raises reg_req and holds them until reg_ack
@@ -221,7 +235,7 @@ against clk_smp or clk_ch, with the block's clock insertion subtracted. A top
 that times these ports as the block does, by set_max_delay with
 -ignore_clock_latency, gets a bound about one insertion delay too generous
 from the model. Such a top takes the model's max_clock_tree_path of the
-pin's clock, 309.6 ps for clk_smp at SS in run 09, off each of these bounds.
+pin's clock, 290.7 ps for clk_smp at SS in run 10, off each of these bounds.
 
 6 Clocks and resets
 ===================
@@ -241,13 +255,27 @@ scan_clk    chip's test controller              10.0 ns
 
 clk_smp and clk_ch enter at the north centre, and each passes its own clock
 controller next to its pin, so the top's tree ends at these two pins. The
-block's insertion delay at SS, controller included, is 324.6 ps for clk_smp
-and 183.6 ps for clk_ch, and its skew within each domain is 60.3 ps and
-18.4 ps (run 09). clk_smp and clk_ch are asynchronous. Every signal between
-them crosses inside the block through synchronizers, and the top needs no
-exception between them beyond the block's own. Both functional clocks must run
-in every mode, because the clock controllers' own flip-flops use them in
-shift and capture too.
+next table gives the block's own trees, controller included (run 10,
+sign-off).
+
+=========================================  ===========  ===========
+figure                                     clk_smp      clk_ch
+=========================================  ===========  ===========
+insertion delay, SS                        326.3 ps     181.7 ps
+skew within the domain, SS                 61.7 ps      16.0 ps
+skew within the domain, FF                 52.9 ps      15.7 ps
+skew among the port registers, SS          21.4 ps      5.5 ps
+=========================================  ===========  ===========
+
+The worst slew at a register's clock pin is 52.5 ps at TT, within the limit
+of 60 ps (run 10, sign-off). Each macro's clock pin has a buffer of its own,
+driven from higher up the tree than the registers' leaves, so the macros see
+the clock about 45 ps (FF) to 60 ps (SS) ahead of the registers (run 10).
+
+clk_smp and clk_ch are asynchronous. Every signal between them crosses inside
+the block through synchronizers, and the top needs no exception between them
+beyond the block's own. Both functional clocks must run in every mode, because
+the clock controllers' own flip-flops use them in shift and capture too.
 
 6.2 Resets
 ----------
@@ -285,9 +313,10 @@ discarded.
 
 The chip's core bumps stand on a 50 um lattice with VDD and VSS alternating
 like a chessboard. With the block's origin on a lattice point, its bumps
-stand at x = 25 + 50 i and y = 25 + 50 j um, each with a 16 um pad on both
-rails' M9 straps of the pair beside its column. The table gives the map, north
-row first.
+stand at x = 25 + 50 i and y = 25 + 50 j um. A pair of M9 straps is centred
+on every bump column (section 4.3), so each 16 um pad spans three straps of
+each rail, and the bump feeds the three of its own rail. The table gives the
+map, north row first.
 
 =========  ========  ========  ========  ========  ========
 y (um)     x = 25    x = 75    x = 125   x = 175   x = 225
@@ -300,18 +329,27 @@ y (um)     x = 25    x = 75    x = 125   x = 175   x = 225
 7.2 Current and drop
 --------------------
 
-Sign-off's power analysis gives 98.4 mW in func at the typical corner, 0.7 V,
+Sign-off's power analysis gives 98.41 mW in func at the typical corner, 0.7 V,
 with the activity of the testbench's workload run and the macros at their
-assumed power (run 09). That is 140.6 mA on each rail, 17.6 mA for each of the
-eight VDD bumps and 20.1 mA for each of the seven VSS bumps on average. The
-macros' power is an assumption of 3 mW for each 256x64 macro and the register
-file and 5 mW for each 256x128 macro and the 64x256, since they have no power
-view.
+assumed power (run 10, sign-off). That is 140.6 mA on each rail, 17.6 mA for
+each of the eight VDD bumps and 20.1 mA for each of the seven VSS bumps on
+average. The macros' power is an assumption of 3 mW for each 256x64 macro and
+the register file and 5 mW for each 256x128 macro and the 64x256, since they
+have no power view.
 
-The specification allows 3% static drop per rail. Run 09 reached 9.33% on VDD
-(65.3 mV, at the register file) and 7.64% on VSS (53.5 mV, at the south-west
-history macro), with the bumps as ideal sources. The top's own drop adds to
-the block's.
+The specification allows 3% static drop per rail. The table gives the worst
+static drop of each rail, with the bumps as ideal sources, each feeding its
+rail's three straps under its pad at the pad's centre and 6 um above and below
+(run 10, sign-off).
+
+=====  ===============  =======  ======================================================
+rail   drop             limit    worst point
+=====  ===============  =======  ======================================================
+VDD    1.39%, 9.7 mV    3%       a leaf clock buffer near the south-west history macros
+VSS    1.49%, 10.4 mV   3%       the clk_smp root buffer at the north edge
+=====  ===============  =======  ======================================================
+
+The top's own drop adds to the block's.
 
 8 Test
 ======
@@ -320,7 +358,7 @@ the block's.
 ----------
 
 The block has eight scan chains, each in one domain. The table gives their
-lengths (run 09).
+lengths (run 10).
 
 ======  ========  ======  ====================  =====================
 chain   domain    length  in                    out
@@ -334,7 +372,8 @@ Chain 7 holds the input capture, pairing and write-side flip-flops. The reset
 synchronizers, the synchronizers' first stages and the clock controllers' own
 flip-flops are in no chain. Every scan flip-flop inverts, because the kit's
 scan flip-flop has only an inverted output. All eight chains have an odd
-length, so scan_out shows each shifted bit inverted. The netlist with scan
+length, so scan_out shows each shifted bit inverted. Every scan_in and
+scan_out pin meets a buffer next to the pin (run 10). The netlist with scan
 lists each chain in order.
 
 8.2 Protocol
@@ -345,7 +384,7 @@ shift, test_mode and scan_en are high and each clock controller passes
 scan_clk to its domain, at 10 ns. For capture the tester holds scan_clk low
 and lowers scan_en. Each controller synchronizes the fall of scan_en into its
 own domain on its free-running functional clock and then releases exactly two
-functional pulses, launch and capture. Run 09's final netlist gave two pulses
+functional pulses, launch and capture. Run 10's final netlist gave two pulses
 on each, 1.034 ns and 1.000 ns apart. The tester holds scan_clk low while
 scan_en changes, so that the clock selection does not glitch. In shift the
 ch\_ inputs must be held low, and the partition that receives the tr\_ outputs
@@ -354,48 +393,88 @@ ignores them while test_mode is high.
 8.3 State after test
 --------------------
 
-The state in which test leaves the block, and which outputs the top may rely
-on before the reset of section 8.4, is given in the block specification,
-section 9.
+Shift and capture overwrite every flip-flop in the chains, and the macros are
+clocked with addresses and enables from chain data, so when test_mode falls
+the block's state and the macros' contents are arbitrary (block
+specification, section 9.2). While test_mode is high, reg_ack, reg_rdata and
+the tr\_ outputs carry chain data, and reg_ack or tr_valid may rise with no
+request and no pair (interface specification, section 5).
+
+The top therefore resets the block as at power-up before mission traffic.
+After test_mode falls, with test_mode and scan_en at 0, it holds rst_smp_n
+and rst_ch_n low together for at least four cycles of each clock and then
+releases both. reg_ack and tr_valid stay low until the clear pass of about
+260 clk_smp cycles that follows the release ends. The register master and
+timing recovery ignore the block's outputs from the rise of test_mode until
+then.
 
 8.4 Return to mission mode
 --------------------------
 
-Before mission mode the top drives test_mode and scan_en low, holds scan_clk
-and every scan_in low, and then applies the power-up reset of section 6.2,
-both resets low together for at least four cycles of each clock. Only then
-are the register port and the ch\_ port used. A scan shift loads the register
-port's flip-flops too, so until that reset reg_ack may stand high while
-reg_req is low (run 09, gate-level run of the clock controllers).
+The table gives the sequence step by step (interface specification,
+section 5).
+
+====  ===========================================================  ==========================================
+step  top                                                          block
+====  ===========================================================  ==========================================
+1     lowers test_mode and scan_en with scan_clk low, then holds   reg\_ and tr\_ outputs still chain data
+      scan_clk and every scan_in low
+2     with test_mode and scan_en at 0, holds rst_smp_n and         reg_ack and tr_valid low at once
+      rst_ch_n low together for at least four cycles of each
+      clock, both clocks running
+3     releases both resets                                         clear pass of about 260 clk_smp cycles,
+                                                                   reg_ack and tr_valid held low
+4     uses the register port and the ch\_ port                     registers at reset values, every channel
+                                                                   in search, reg\_ and ch\_ ports open
+====  ===========================================================  ==========================================
+
+Each part of the rule has its reason in the design. A flip-flop takes its
+synchronous reset only on its functional clock, which reaches it in func
+alone. A reset of one domain
+flushes the crossing buffer by a handshake with the other, whose side still
+holds chain data, so both resets must be low together. Four cycles of each
+clock carry every synchronizer stage to the other side's reset value (block
+specification, section 9.2). A reg_req held high across the sequence is
+served once the clear pass ends.
 
 9 Known limits
 ==============
 
-The block is not signed off. The table gives what stands open in run 09 and
-what it means for the top.
+The table gives what stands open in run 10 and what it means for the top.
 
 ========================  ==============================================  ==============================================
-item                      figure (run 09)                                 effect at the top
+item                      figure (run 10)                                 effect at the top
 ========================  ==============================================  ==============================================
-static IR drop            9.33% VDD, 7.64% VSS against 3%                 the chip's drop budget covers the block's
-clock-pin slew at TT      92.1 ps against 60 ps on 67 of 8,596 pins       none outside the block
-scan port buffers         scan_in[7], scan_out[3], scan_out[4] and        those pins meet a flip-flop straight from
-                          scan_out[5] meet a flip-flop with no buffer     the top's wire until the next layout
-timing view inputs        no OCV derate, up to 19.8 ps optimistic at SS   20 ps of extra margin on the inputs
-timing view outputs       up to 72.1 ps short at SS, cause open            output budgets from section 5
+ECO repair by new cells   not completed, detailed routing of 14 nets      a late repair that threshold-voltage swaps
+                          stopped at 20.4 GB after 24 minutes             cannot make needs a new layout
+timing view inputs        no OCV derate, up to 20.5 ps optimistic at SS   21 ps of extra margin on the inputs
+timing view outputs       up to 32.8 ps short at SS on tr\_, 18.5 ps on    output budgets from section 5
+                          reg\_ and 94.1 ps on scan_out, cause open
+earliest output change    not in the model, which has only the late       hold at the receiver from the block's budget
+                          delay                                           (section 5)
+cell count                68,166 synthesized and 66,727 routed against    none, the outline of section 3 is fixed
+                          about 50,000 planned, with six lanes
 ========================  ==============================================  ==============================================
 
 10 Open items
 =============
 
-The timing views' clock-to-output arcs are shorter than the routed block's
-own timing without derates, by up to 72.1 ps at SS and 29.1 ps at FF (run
-09). At SS 69 of the 350 arcs differ by more than 5 ps, all of them outputs,
-the worst on reg_rdata[27] and reg_rdata[18]. The cause is open. Output pins
-with under 1 fF of capacitance in the model differ as much as those with
-more, so the output nets' capacitance alone does not explain it.
+The repair of timing by new or resized cells, which routes only the changed
+nets, has not completed on this block. On run 10's routed database a planted
+hold margin of 8 ps gave 14 nets to reroute, and detailed routing grew to
+20.4 GB in its first pass and was stopped after 24 minutes. Threshold-voltage
+swaps, which need no new wire, are the only repair that has run through to a
+layout and its sign-off, and run 10 needed none.
 
-Run 09's layout comes from the RTL of commit 7e95cba. The frozen RTL of commit
-ebf644f synthesizes to 68,178 cells and has no layout yet, so every view and
-figure here will be written again from that layout, with the scan port buffers
-of section 9 in place.
+The timing views' clock-to-output arcs are shorter than the routed block's
+own timing without derates, by up to 94.1 ps at SS and 53.3 ps at FF, both on
+scan_out[0] (run 10). At SS 81 of the 350 arcs differ by more than 5 ps, all
+of them outputs. Without scan_out the worst is 32.8 ps at SS on tr_q[4] and
+18.5 ps on reg_ack. The input arcs carry no OCV derate, so against
+sign-off's timing 266 arcs at SS and 243 at FF differ by more than 5 ps. The
+cause of the short outputs is open. In run 09 the worst was 72.1 ps at SS on
+the register port.
+
+The frozen RTL synthesizes to 68,166 cells with six lanes, the fewest the
+block specification accepts (section 11), against about 50,000 planned, and
+run 10 placed and routed 66,727.

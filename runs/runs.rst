@@ -9,16 +9,17 @@ Flow runs
 The table lists every flow run that decided something. Slack is the worst of
 func mode at SS for setup and at either corner for hold, after the stage named.
 
-=====  ======  ==============  =========  ========  =========  ========  =====  ===========
-run    lanes   stage reached   WNS        TNS       hold WNS   overflow  DRC    area (um2)
-=====  ======  ==============  =========  ========  =========  ========  =====  ===========
-00     8       placement       +9.1 ps    0         +19.7 ps   n/a       n/a    19,388
-04     6       global route    +18.1 ps   0         +15.0 ps   0         1,181  18,559
-06     6       clock trees     +74.4 ps   0         -1.1 ps    n/a       n/a    18,559
-07     6       clock trees     +84.9 ps   0         +3.3 ps    n/a       n/a    18,559
-08     6       clock trees     +90.9 ps   0         +10.1 ps   n/a       n/a    18,559
-09     6       GDS, sign-off   +53.9 ps   0         -0.7 ps    0         0      18,664
-=====  ======  ==============  =========  ========  =========  ========  =====  ===========
+=====  ======  ==============  =========  ====  =========  ========  =====  ===========  ======  ============  ==================
+run    lanes   stage reached   WNS        TNS   hold WNS   overflow  DRC    area (um2)   cells   hold buffers  ECO
+=====  ======  ==============  =========  ====  =========  ========  =====  ===========  ======  ============  ==================
+00     8       placement       +9.1 ps    0     +19.7 ps   n/a       n/a    19,388       n/a     n/a           none
+04     6       global route    +18.1 ps   0     +15.0 ps   0         1,181  18,559       n/a     n/a           none
+06     6       clock trees     +74.4 ps   0     -1.1 ps    n/a       n/a    18,559       n/a     n/a           none
+07     6       clock trees     +84.9 ps   0     +3.3 ps    n/a       n/a    18,559       n/a     n/a           none
+08     6       clock trees     +90.9 ps   0     +10.1 ps   n/a       n/a    18,559       n/a     n/a           none
+09     6       GDS, sign-off   +53.9 ps   0     -0.7 ps    0         0      18,664       70,211  4,853         1 buffer to RVT
+10     6       GDS, sign-off   +37.1 ps   0     +4.9 ps    0         0      18,686       66,727  1,133         none needed
+=====  ======  ==============  =========  ====  =========  ========  =====  ===========  ======  ============  ==================
 
 Area is the synthesized area with the 10,216 um2 of macros. Run 00's figures
 use ideal clocks. Runs 06 and 07 reran only the clock-tree step on run 04's placement; their
@@ -29,4 +30,7 @@ Run 08 is the clock-tree stage of a full build that was stopped in detailed
 routing when the RTL changed; run 09 is the full build of the packed-array
 RTL to GDS with the whole sign-off, whose DRC figure is the detailed router's
 final count (sign-off's drc check passed), and whose hold figure is before the
-threshold-voltage ECO.
+threshold-voltage ECO. Run 10 is the frozen RTL built by ``make`` with the
+power grid sized from a current budget, macro clock buffers and scan chains
+restitched by clock leaf; its cells and hold buffers are counted on the final
+database.

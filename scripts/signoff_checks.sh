@@ -138,5 +138,16 @@ step views "for file in gismondine_cr.gds gismondine_cr.lef gismondine_cr.v gism
   gismondine_cr_fast.spef gismondine_cr_slow.lib gismondine_cr_fast.lib gismondine_cr_func.sdc gismondine_cr_shift.sdc \
   gismondine_cr_capture.sdc; do test -s $work/views/\$file || { echo missing \$file; exit 1; }; done"
 
+# Each corner's timing view against the routed block
+for corner in slow fast; do
+  step "compare-views-$corner" "ODB=$final SPEF=$work/views/gismondine_cr_$corner.spef \
+    LIB=$work/views/gismondine_cr_$corner.lib CORNER=$corner openroad_run scripts/compare_views.tcl"
+done
+step compare-views-fault "mkdir -p build/model_fault && LIB=$work/views/gismondine_cr_slow.lib \
+  FAULTY=build/model_fault/gismondine_cr_slow.lib tclsh tests/cases/model_fault.tcl && \
+  must_fail_with 'FAIL ch_i[0] setup rise against nominal timing' ODB=$final \
+    SPEF=$work/views/gismondine_cr_slow.spef LIB=build/model_fault/gismondine_cr_slow.lib CORNER=slow \
+    openroad_run scripts/compare_views.tcl"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -160,7 +160,7 @@ figures; the table gives the figure that later runs measured.
      - 00, 10
    * - SLVT share
      - at most 35% of cells
-     - SLVT_SHARE after routing
+     - 5.5% of 66,715 cells after routing
      - 10
    * - clock insertion delay
      - at most 350 ps, controller included

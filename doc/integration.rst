@@ -20,8 +20,9 @@ connect, time, test and power it.
 
 Every figure below names the run that made it. Run 10 is the build of the
 frozen RTL of commit ebf644f to GDS, with the power grid of the block
-specification, section 10, and a clock buffer of its own for each macro. Run 09,
-the first full build, came from the RTL of commit 7e95cba.
+specification, section 10, and a clock buffer of its own for each macro. Its
+whole sign-off ends in SIGNOFF PASS with 29 checks passed. Run 09, the first
+full build, came from the RTL of commit 7e95cba.
 
 2 Hand-off views
 ================

@@ -128,7 +128,7 @@ typical timing view only. Setup and hold are met in every mode at SS (0.63 V,
 =======
 
 The ports, their timing and the register map are specified in the interface
-specification (``doc/interface.rst``). In summary, the channelizer input
+specification. In summary, the channelizer input
 (ch\_, clk_ch) and the timing-recovery output (tr\_, clk_smp) interleave bit by
 bit along the north edge in the front-end partition's frozen order, the clock
 pins sit at the centre of the north edge, and the asynchronous register port

@@ -13,8 +13,9 @@ to timing recovery. It is one flat ASAP7 block, `gismondine_cr`, clocked at
 
 The block is **signed off**: the whole `signoff run` on run 10's layout, the
 frozen RTL built to GDS by `make` from an empty build folder, ends in SIGNOFF
-PASS with 29 checks passed and none pending. Three items stay open in
-`signoff/pending` under the project's own keys (see Open).
+PASS with 29 checks passed and none pending, and `signoff run --release`
+passes too (30 checks). Four items stay open in `signoff/pending` under the
+project's own keys (see Open). Release 1.0 is described in the release notes.
 
 The picture shows run 10's routed block with the cells shaded by unit: eight
 history macros south-west, the state RAM in the centre, the crossing buffer's

@@ -110,9 +110,9 @@ the worst at the register file's pin edge.
 
 The first finish of run 10 passed the ECO stage's database on after the
 stage had extracted parasitics in the same session, which drops the router's
-patches. Its whole sign-off (``signoff run``, 10a below) failed drc, routing
-and lvs on that alone: 23,595 M2 and 1,352 M3 minimum areas, corner spacings
-and V1 enclosures, and 4 M2 stubs missing from the GDS. The stage now
+patches. Its whole sign-off (``signoff run``, 10a below) failed drc and
+routing on that (23,595 M2 and 1,352 M3 minimum areas, corner spacings and V1
+enclosures), and lvs on 4 M2 stubs missing from the GDS. The stage now
 extracts in a session of its own and writes no database there.
 
 The 4 missing stubs are 3 nm long with a zero extension at one end. KLayout's

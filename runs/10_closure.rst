@@ -100,6 +100,21 @@ ECO stage timed the routed database one corner a session and found nothing
 to repair (hold +4.9 ps at FF, setup +37.1 ps at SS, flow constraints), and
 the threshold-voltage step after the finishing stage swapped no cell.
 
+The flow's own timing sessions now load one corner each, with the same
+libraries, parasitics and derates as sign-off. On the final database they
+agree with sign-off to the tenth of a picosecond (worst slack in ps).
+
+=======  ======  ===========  ==============  ==========  =============
+mode     corner  flow setup   sign-off setup  flow hold   sign-off hold
+=======  ======  ===========  ==============  ==========  =============
+func     SS      +37.1        +37.1           +28.7       +28.7
+func     FF      +364.2       +364.2          +4.9        +4.9
+shift    SS      +512.6       +512.6          +28.7       +28.7
+shift    FF      +720.7       +720.7          +4.9        +4.9
+capture  SS      +37.1        +37.1           +28.7       +28.7
+capture  FF      +364.2       +364.2          +4.9        +4.9
+=======  ======  ===========  ==============  ==========  =============
+
 The global-route congestion map shows no gcell over 97.2% outside the macros,
 the worst at the register file's pin edge.
 

@@ -44,12 +44,12 @@ PLACE_IN     = flow/place.mk
 CTS_IN       = flow/cts.mk flow/clock.tcl flow/post_cts.tcl
 GROUTE_IN    = flow/route.mk flow/global_route.tcl
 ROUTE_IN     = flow/route.mk
-ECO_IN       = flow/eco.tcl flow/views.tcl
+ECO_IN       = flow/eco.tcl flow/eco_repair.tcl flow/views.tcl
 FINAL_IN     = flow/final.mk flow/final.tcl flow/eco_hold_vt.tcl flow/def_stubs.py
 
 define content_hash
 	@mkdir -p $(STAMPS)
-	@{ echo "$(DONT_USE) $(2)"; cat $(2) $(if $(1),$(STAMPS)/$(1).hash); } | sha256sum > $@.new
+	@{ echo "$(DONT_USE) $(2)$(if $(3), $(3))"; cat $(2) $(if $(1),$(STAMPS)/$(1).hash); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -68,7 +68,7 @@ $(STAMPS)/global_route.hash: $(STAMPS)/cts.hash FORCE
 $(STAMPS)/route.hash: $(STAMPS)/global_route.hash FORCE
 	$(call content_hash,global_route,$(ROUTE_IN))
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
-	$(call content_hash,route,$(ECO_IN))
+	$(call content_hash,route,$(ECO_IN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 $(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call content_hash,eco,$(FINAL_IN))
 
@@ -139,13 +139,17 @@ $(WORK)/route.odb: $(STAMPS)/route.hash | $(WORK)/global_route.odb
 # its own.
 ECO_OPENROAD = openroad -no_splash -no_init -threads 4 -exit
 
+# Extra hold margin in ps for a demonstration of repair by new cells; the
+# release build keeps 0, where threshold-voltage swaps close hold alone
+ECO_HOLD_MARGIN ?= 0
+
 eco: $(WORK)/eco.odb
 $(WORK)/eco.odb: $(STAMPS)/eco.hash | $(WORK)/route.odb
 	cp $(WORK)/route.odb $(WORK)/eco_open.odb
 	for corner in fast slow; do \
 	  $(STAGE_ENV) CORNER=$$corner EXTRACT=1 DONT_USE="$(DONT_USE)" $(ECO_OPENROAD) flow/eco.tcl \
 	    > $(WORK)/eco_extract_$$corner.log 2>&1 || { tail -20 $(WORK)/eco_extract_$$corner.log; exit 1; }; \
-	  $(STAGE_ENV) CORNER=$$corner DONT_USE="$(DONT_USE)" $(ECO_OPENROAD) flow/eco.tcl \
+	  $(STAGE_ENV) CORNER=$$corner DONT_USE="$(DONT_USE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ECO_OPENROAD) flow/eco.tcl \
 	    > $(WORK)/eco_$$corner.log 2>&1 || { tail -20 $(WORK)/eco_$$corner.log; exit 1; }; \
 	  grep -E '^eco |FLW-096' $(WORK)/eco_$$corner.log; \
 	done

@@ -61,24 +61,125 @@ if {$view eq "sdc"} {
 # rules, so both corners carry the same values.
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $out/gismondine_cr_$corner.spef
+set spef $out/gismondine_cr_$corner.spef
+write_spef $spef
 file delete -force gismondine_cr.totCap
-read_spef $out/gismondine_cr_$corner.spef
-set ::clock_tree_built 1
+read_spef $spef
 utl::info FLW 953 "views: parasitics at the $corner corner written"
 
 # Timing view in mission mode. The ports' driving cell is left out
 # (environment.sdc reads ::timing_view), or the model would count its delay
 # into every arc from an input.
 set ::timing_view 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+source flow/port_timing.tcl
 
 # The inputs' sign-off load goes too, or each input pin of the model would
 # carry it as 10 fF of capacitance. A load set after the parasitics is timed
 # only once they are read again.
 set_load 0 [all_inputs]
-read_spef $out/gismondine_cr_$corner.spef
-write_timing_model -library_name gismondine_cr_$corner -cell_name gismondine_cr $out/gismondine_cr_$corner.lib
-mark_generated $out/gismondine_cr_$corner.lib "[dict get {slow SS fast FF} $corner] timing model"
-utl::info FLW 952 "views: timing model at the $corner corner written"
+read_spef $spef
+set raw $out/gismondine_cr_$corner.lib.raw
+write_timing_model -library_name gismondine_cr_$corner -cell_name gismondine_cr $raw
+
+# ----------------------------------------------------------------------------
+# Model tables from the block's own timing
+# ----------------------------------------------------------------------------
+# write_timing_model times a clock-to-output arc at the port's driver alone
+# and states the port net's wire as the output pin's capacitance, which the
+# top adds to its load. The wire's resistance is lost that way (scan_out[0]
+# read 15 ps short in run 10). It also leaves out the OCV derates. So each
+# output is timed again at every load of the table with its wire in place,
+# its capacitance becomes 0, and every arc takes the derated figure that
+# sign-off reads. The top applies no derate of its own to this instance.
+set file [open $raw r]
+set lines [split [read $file] \n]
+close $file
+
+# Outputs with stronger drivers get tables of their own load index, so the
+# loads of every index are timed
+set loads {}
+foreach line $lines {
+  if {[regexp {^\s*index_1\s*\(\s*"([^"]*)"} $line -> index]} {
+    lappend loads {*}[split [string map {" " ""} $index] ,]
+  }
+}
+set loads [lsort -real -unique $loads]
+if {[llength $loads] < 2} { utl::error FLW 954 "views: no load index in $raw" }
+
+set outputs [concat $smp_outputs $ch_outputs]
+set delays [dict create]
+foreach load $loads {
+  set_load $load $outputs
+  read_spef $spef
+  foreach port $outputs {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      dict set delays [list $name cell_$edge $load] [flat_output $name max $edge]
+      dict set delays [list $name ${edge}_transition $load] [get_property $port slew_max_$edge]
+    }
+  }
+}
+set_load 10 $outputs
+read_spef $spef
+
+proc table_line {line values} {
+  regsub {values\s*\(.*\)} $line "values(\"[join [lmap value $values {format %.5f $value}] ,]\")" line
+  return $line
+}
+
+set written {}
+set index {}
+set pin ""
+set direction ""
+set type ""
+set table ""
+set replaced 0
+foreach line $lines {
+  if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+    set direction ""
+    set type ""
+  }
+  if {[regexp {^\s*bus\s*\(} $line]} {
+    set pin ""
+    set direction ""
+  }
+  regexp {^\s*direction\s*:\s*(\w+)} $line -> direction
+  regexp {^\s*timing_type\s*:\s*"?([^";]+)"?\s*;} $line -> type
+  regexp {^\s*(\w+)\s*\(\s*\w*\s*\)\s*\{} $line -> table
+  if {[regexp {^\s*index_1\s*\(\s*"([^"]*)"} $line -> index]} {
+    set index [split [string map {" " ""} $index] ,]
+  }
+  if {$direction eq "output" && [regexp {^(\s*capacitance\s*:\s*)[-0-9.eE]+;} $line -> head]} {
+    set line "${head}0.0000;"
+  } elseif {[regexp {^\s*values\s*\(} $line]} {
+    set edge [expr {[string match rise* $table] || $table eq "cell_rise" ? "rise" : "fall"}]
+    switch -- $type {
+      rising_edge {
+        set values [lmap load $index {dict get $delays [list $pin $table $load]}]
+      }
+      setup_rising - hold_rising {
+        set values [flat_input $pin [string map {_rising ""} $type] $edge]
+      }
+      max_clock_tree_path - min_clock_tree_path {
+        regexp {values\s*\(\s*"([^"]*)"} $line -> value
+        set values [expr {$value * [dict get {max_clock_tree_path 1.05 min_clock_tree_path 0.95} $type]}]
+      }
+      default {
+        utl::error FLW 955 "views: arc $type of $pin has no rule"
+      }
+    }
+    if {[lsearch -exact $values ""] >= 0 || $values eq ""} {
+      utl::error FLW 956 "views: $pin $type $table has an arc that the routed block does not time"
+    }
+    set line [table_line $line $values]
+    incr replaced
+  }
+  lappend written $line
+}
+
+set lib $out/gismondine_cr_$corner.lib
+set file [open $lib w]
+puts -nonewline $file [join $written \n]
+close $file
+mark_generated $lib "[dict get {slow SS fast FF} $corner] timing model"
+utl::info FLW 952 "views: timing model at the $corner corner written, $replaced tables from the routed block"

@@ -145,7 +145,7 @@ for corner in slow fast; do
 done
 step compare-views-fault "mkdir -p build/model_fault && LIB=$work/views/gismondine_cr_slow.lib \
   FAULTY=build/model_fault/gismondine_cr_slow.lib tclsh tests/cases/model_fault.tcl && \
-  must_fail_with 'FAIL ch_i[0] setup rise against nominal timing' ODB=$final \
+  must_fail_with 'FAIL scan_out[0] clock to output rise against sign-off timing' ODB=$final \
     SPEF=$work/views/gismondine_cr_slow.spef LIB=build/model_fault/gismondine_cr_slow.lib CORNER=slow \
     openroad_run scripts/compare_views.tcl"
 

@@ -272,9 +272,10 @@ test:
 # ----------------------------------------------------------------------------
 # Sign-off: every stage from the committed files, then signoff and own checks
 # ----------------------------------------------------------------------------
+# The run renews the figures in runs/signoff.csv, which a release commits.
 SIGNOFF_OUT  = build/signoff/full
 signoff: final views
-	-signoff run signoff/gismondine_cr.toml --out $(SIGNOFF_OUT) -j 12 | tee build/signoff_run.log
+	-signoff run signoff/gismondine_cr.toml --record --out $(SIGNOFF_OUT) -j 12 | tee build/signoff_run.log
 	$(STAGE_ENV) scripts/signoff_checks.sh
 	tail -n 1 build/signoff_run.log | grep -q '^SIGNOFF PASS'
 

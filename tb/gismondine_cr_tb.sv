@@ -1546,6 +1546,98 @@ module gismondine_cr_tb;
   endtask
 
   // ==========================================================================
+  // Sweep result on the frame start
+  // ==========================================================================
+  // The target's sweep waits behind the lead's and ends as the target reaches
+  // frame_pos 0. The target's frame_pos 0 pair is then held back and offered
+  // at a fixed cycle after the reset release, found in simulation, so that it
+  // is decided in the very cycle in which its sweep result is written. The
+  // acq420 run starts with this part so that nothing before it moves that
+  // cycle; a change to the traffic below needs the cycle found again.
+  localparam int RACE_LEAD_PAIRS  = 2600;
+  localparam int RACE_OFFER_CYCLE = 76246;
+
+  // pairs of streams first..last in turn, rate in samples per clk_ch cycle
+  task automatic send_stream_pairs(input int first, input int last, input real rate, inout real credit);
+    logic [27:0] value;
+    /* verilator unroll_disable */
+    for (int j = first; j <= last; j++) begin
+      /* verilator unroll_disable */
+      for (int half = 0; half < 2; half++) begin
+        credit += rate;
+        while (credit < 1.0) begin
+          drive_idle_cycle();
+          credit += rate;
+        end
+        credit -= 1.0;
+        value = tie_sample(j, real'(tie_symbol[j]) + 0.5 * half);
+        drive_sample(tie_channel[j], value[27:14], value[13:0]);
+      end
+      tie_symbol[j]++;
+    end
+  endtask
+
+  task automatic run_sweep_race();
+    int          lead, target, frame_length, best_k, best_d, difference;
+    real         credit;
+    logic [31:0] word, frequency_before, frequency;
+
+    full_reset();
+    scoreboard_clear(CHECK_NONE);
+    player_clear();
+    build_sweep_tables();
+    tie_stream(0, 9,  511, 3400.0, -0.021, 55, 1'b0);
+    tie_stream(1, 22, 511, 3000.0,  0.013, 66, 1'b0);
+    lead   = tie_channel[0];
+    target = tie_channel[1];
+    tie_watch[target] = 1'b1;
+    frame_length      = mode_frame_length(2'b10);
+
+    // lead alone, then both up to the target's frame_pos 0
+    credit = 0.0;
+    /* verilator unroll_disable */
+    for (int n = 0; n < RACE_LEAD_PAIRS; n++)
+      send_stream_pairs(0, 0, 0.3, credit);
+    while (tie_start_count[target] < 1 || tie_symbol[1] < tie_first_start[target] + frame_length)
+      send_stream_pairs(0, 1, 0.62, credit);
+    drive_idle_cycle();
+
+    // frequency in SWEEP
+    read_channel_status(target, word);
+    reg_read(ADDR_CH_FREQ + 8'(target), frequency_before);
+    if (status_state(word) != STATE_SWEEP || word[4:3] !== 2'b10)
+      fail($sformatf("sweep race: channel %0d reads CH_STATUS %08h before its frame_pos 0 pair, not SWEEP in PN945",
+                     target, word));
+    if (smp_cycle - smp_release_cycle >= RACE_OFFER_CYCLE)
+      fail($sformatf("sweep race: channel %0d was ready for its frame_pos 0 pair at cycle %0d, after the offer cycle %0d",
+                     target, smp_cycle - smp_release_cycle, RACE_OFFER_CYCLE));
+
+    // frame_pos 0 pair
+    while (smp_cycle - smp_release_cycle < RACE_OFFER_CYCLE)
+      @(posedge clk_smp);
+    credit = 0.0;
+    send_stream_pairs(1, 1, 1.0, credit);
+    drive_idle_cycle();
+    drain(200, 5000);
+
+    // step k of the captured header, applied in full
+    tie_sweep(target, 1'b1, best_k, best_d);
+    read_channel_status(target, word);
+    reg_read(ADDR_CH_FREQ + 8'(target), frequency);
+    note($sformatf("sweep race: channel %0d after lead channel %0d, bench sweep k %0d d %0d, CH_STATUS %08h, CH_FREQ %08h from %08h",
+                   target, lead, best_k, best_d, word, frequency, frequency_before));
+    if (best_k == 0)
+      fail($sformatf("sweep race: channel %0d sweeps to step 0, which leaves the frequency as it was", target));
+    if (status_state(word) != STATE_TRACK || int'(word[21:9]) != (best_d + 1 + frame_length) % frame_length)
+      fail($sformatf("sweep race: channel %0d CH_STATUS %08h after its frame_pos 0 pair, expected TRACK at frame_pos %0d",
+                     target, word, (best_d + 1 + frame_length) % frame_length));
+    difference = int'($signed(24'(frequency - frequency_before - 32'(best_k * 16416))));
+    if (difference != 0)
+      fail($sformatf("sweep race: channel %0d went from F %0d in SWEEP to %0d in TRACK, %0d off step k %0d (16416 per step)",
+                     target, int'($signed(frequency_before)), int'($signed(frequency)), difference, best_k));
+  endtask
+
+  // ==========================================================================
   // Runs: acquisition and slip
   // ==========================================================================
   // With +same_channel_runs the case is played in runs of two pairs per
@@ -3081,6 +3173,7 @@ module gismondine_cr_tb;
       "workload":          run_workload();
       "acq945":            run_merged_cases("acq420", "acq945", 3700);
       "acq420":            begin
+                             run_sweep_race();
                              run_model_case("acq420", 1'b1);
                              run_sweep_ties();
                            end

@@ -24,7 +24,7 @@ OPENROAD     = openroad -no_splash -no_init -threads $(NUM_CORES) -exit
 STAGE_ENV    = WORK=$(WORK) RESULTS=$(RESULTS) FLOW_HOME=$(FLOW_HOME)
 
 .PHONY: all synth floorplan global_place place cts global_route route eco final views refresh-views \
-        compare-views pictures \
+        compare-views pictures proofs \
         ci-place check-floorplan check-floorplan-fault test signoff clean FORCE
 all: final
 
@@ -232,6 +232,11 @@ pictures: $(WORK)/placed.odb
 	  if [ -f $(SIGNOFF_OUT)/ir/$$rail.voltage.csv ]; then \
 	    $(PYTHON_EXE) scripts/ir_map.py $(SIGNOFF_OUT)/ir/$$rail.voltage.csv runs/ir_$$rail.png $$rail || exit 1; fi; \
 	done
+
+# Mutant proofs and their control runs, in build/proofs. PROOFS_LONG=1 adds
+# the 14-minute control of lane_gate_open.
+proofs:
+	scripts/proofs.sh
 
 # ----------------------------------------------------------------------------
 # CI gate: synthesis through global placement

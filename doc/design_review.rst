@@ -136,6 +136,22 @@ model's own tests (``model/test_model.py``) and of the project's scripts.
        every register's reset value, all 32 channels and a 64-pair burst;
        gate-level runs on run 09's and run 10's final netlists
 
+   * - G2
+     - Found by the project's comparison of the timing views with the
+       routed block, not by the review: release 1.0's Liberty views read
+       clock-to-output up to 98.8 ps short of sign-off's timing at SS
+       (scan_out[0]) and the input checks up to 20.5 ps optimistic. The
+       model writer puts the port net's wire into the output pin's
+       capacitance, loses its resistance and leaves out the derates, and the
+       comparison read the tables without that capacitance.
+     - serious
+     - flow/handoff.tcl times every arc again on the routed block with the
+       derates, each output at every load of its table with its wire; the
+       top applies no derate to the instance (integration notes, section
+       2.1). No RTL change.
+     - compare-views at SS and FF in ``make signoff`` (worst 0.4 ps), with
+       a fault case 6 ps short; run 11
+
 2 Items left to the implementation
 ==================================
 
@@ -173,3 +189,59 @@ figures; the table gives the figure that later runs measured.
        the grid was sized from a current budget (specification section 10);
        9.33% and 7.64% with run 09's grid
      - 09, 10
+
+3 Mutants left by release 1.0
+=============================
+
+Sign-off's mutant check drew five mutants that release 1.0's bench did not
+catch, while both of its bars were met. The table gives what each changes at
+the ports and how it is answered now. The proofs are SymbiYosys k-induction
+runs under tests/proofs/, each with broken variants that must fail
+(``make proofs``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - mutant
+     - effect at the ports
+     - answer
+   * - 96, acquisition_control line 214, the turn count loaded outside its
+       phase-1 cycle
+     - Only when a channel's sweep result is written in the very cycle in
+       which its frame_pos 0 pair is decided: the channel still enters TRACK,
+       with F(theta,0) + 32768k in place of F(theta,0) + kM.
+     - Caught. The acq420 run opens with a sweep race, a PN945 target queued
+       behind a PN945 lead with its pair offered on that cycle, and checks
+       that CH_FREQ moves by k x 16416 from SWEEP to TRACK with the bench's
+       own k. The offer cycle was found in simulation, so an RTL change that
+       moves the sweep's end leaves the test passing without the race; the
+       run fails if the target is not in SWEEP or is ready late.
+   * - 16, clock_gate line 12, lane 3's gate test enable stuck at 1
+     - None. Lane 3 is clocked in every cycle, but lane 4 never loads a step
+       from it that could differ, and no walk that is not cancelled reads its
+       sums while they could differ.
+     - Proved unobservable (tests/proofs/, k-induction at depth 20 with
+       helper invariants). That a cancelled walk gives no result is argued
+       from the RTL, not proved.
+   * - 29, regfile_64x64 line 16, the register file's read enable stuck at 1
+     - None. The extra reads refresh the read word, which the prefetch stages
+       take only after a real read issue at the same address.
+     - Proved unobservable (tests/proofs/, two-clock k-induction). A power
+       cost only.
+   * - 95, header_autocorrelator line 207, the PN420 energy step loaded a
+       cycle early
+     - None. Its inputs change only at phase-1 edges, so both versions load
+       the same value before the sums read it at phase 2.
+     - Proved unobservable (tests/proofs/, k-induction with the history
+       macros' read data free).
+   * - 6, crossing_buffer line 76, a new flush request while the previous
+       acknowledge is still seen
+     - A second rst_ch_n that starts while the first flush's acknowledge is
+       falling reopens the ch\_ port a few cycles earlier or later, and the
+       clk_smp side may see one flush more.
+     - Not caught. The interface specification (section 5) allows any
+       reopening within 40 clk_ch cycles and discards what is offered before
+       it, so both behaviours are legal. 640 double-reset trials with
+       traffic found no rule broken by either; 62 differed in reopening
+       time, samples accepted around it or flush count.

@@ -156,6 +156,27 @@ $(WORK)/eco.odb: $(STAMPS)/eco.hash | $(WORK)/route.odb
 	mv $(WORK)/eco_open.odb $@
 	cp $@ $(RESULTS)/5_route.odb
 
+# Routed wires of every net that the ECO left alone, before and after it.
+# No prerequisite: a make here without the build's ECO_HOLD_MARGIN would
+# rerun the ECO stage.
+.PHONY: compare-wires compare-wires-fault eco-picture
+compare-wires:
+	ODB=$(WORK)/route.odb DEF=$(WORK)/route.def $(OPENROAD) scripts/write_def.tcl > $(WORK)/compare_wires.log 2>&1
+	ODB=$(WORK)/eco.odb DEF=$(WORK)/eco.def $(OPENROAD) scripts/write_def.tcl >> $(WORK)/compare_wires.log 2>&1
+	python3 scripts/compare_wires.py $(WORK)/route.def $(WORK)/eco.def
+
+# The comparison must fail on a copy with one untouched net's segment moved
+compare-wires-fault:
+	python3 tests/cases/wire_fault.py $(WORK)/route.def $(WORK)/eco.def $(WORK)/wire_fault.def > $(WORK)/wire_fault.log
+	! python3 scripts/compare_wires.py $(WORK)/route.def $(WORK)/wire_fault.def >> $(WORK)/wire_fault.log
+	cat $(WORK)/wire_fault.log
+	grep -qF "MOVED: $$(sed -n 's/^shifted: //p' $(WORK)/wire_fault.log):" $(WORK)/wire_fault.log
+
+# The ECO's new cells and rerouted nets, from the DEFs of compare-wires
+ECO_PICTURE ?= runs/11/eco_demo.png
+eco-picture:
+	$(PYTHON_EXE) scripts/eco_picture.py $(WORK)/route.def $(WORK)/eco.def $(ECO_PICTURE)
+
 final: $(WORK)/final.odb
 $(WORK)/final.odb: $(STAMPS)/final.hash | $(WORK)/eco.odb
 	$(ORFS) do-finish

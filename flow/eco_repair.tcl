@@ -1,14 +1,136 @@
 # ============================================================================
 # eco_repair.tcl : new and resized cells on the routed database
 # ============================================================================
+# eco.tcl sources this after the swaps. Run on its own with ECO_ROUTE or
+# ECO_CHECK set, the same file is the session that routes the changed nets
+# or the one that checks them.
 
+# ----------------------------------------------------------------------------
+# Routing session of the changed nets
+# ----------------------------------------------------------------------------
+# The detailed router rips up and reroutes every wired net in its first
+# pass, so on the routed block it routes everything again: 10.5 GB a tenth
+# into that pass and 20 GB before a fifth, after 11 minutes of pin access
+# over all 242,000 pins.
+# Here a copy of the block is read from DEF and every wired net becomes
+# special, with its shapes as special wires: the router leaves those as
+# obstacles and finds access only for the pins of the changed nets. The
+# technology and cells come from LEF: with those of the routed database,
+# whose masters keep its pin access, the router crashed in
+# dbMPin::getPinAccess.
+if {[info exists ::env(ECO_ROUTE)]} {
+  set base $::env(ECO_ROUTE)
+  foreach lef $::env(ECO_LEFS) { read_lef $lef }
+
+  # odb writes soft partial placement blockages that its own DEF reader
+  # refuses. The router needs no placement blockage, so they lose SOFT.
+  set file [open $base.def]
+  set text [string map {"+ SOFT + PARTIAL" "+ PARTIAL"} [read $file]]
+  close $file
+  set file [open $base.def w]
+  puts -nonewline $file $text
+  close $file
+  unset text
+  read_def $base.def
+
+  # Guides of the changed nets
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set rect [odb::Rect]
+  set file [open $base.guides]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line name layer via_layer x1 y1 x2 y2 congested term jumper
+    $rect init $x1 $y1 $x2 $y2
+    set guide [odb::dbGuide_create [$block findNet $name] [$tech findLayer $layer] \
+      [$tech findLayer $via_layer] $rect $congested]
+    $guide setIsConnectedToTerm $term
+    $guide setIsJumper $jumper
+  }
+  close $file
+
+  # Keep-outs of earlier rounds
+  if {[file exists $base.keepouts]} {
+    set file [open $base.keepouts]
+    foreach line [split [string trim [read $file]] \n] {
+      lassign $line layer x1 y1 x2 y2
+      odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    }
+    close $file
+  }
+
+  # Held nets
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set paths [odb::new_dbWirePathItr]
+  set held 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          set box [$via getBBox]
+          odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
+            [expr {[$shape yMin] - [$box yMin]}] NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] \
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    incr held
+  }
+  utl::info FLW 966 "eco: $held nets held as special wires"
+
+  # Changed nets
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route -or_seed 42 -output_drc $base.drc.rpt -verbose 1
+  write_def $base.routed.def
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Check session of the changed nets
+# ----------------------------------------------------------------------------
+if {[info exists ::env(ECO_CHECK)]} {
+  read_db $::env(ECO_CHECK).check.odb
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  drt::check_drc -box $::env(ECO_BOX) -output_file $::env(ECO_CHECK).check.rpt -marker_name eco
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
 set start [clock seconds]
+set route_base $::env(WORK)/eco_${corner}_route
 remove_fillers
 
+proc net_pins {net} {
+  set pins [lmap bterm [$net getBTerms] { $bterm getName }]
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+# State before the repair
 set places {}
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+set wired {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} { dict set wired [$net getName] [net_pins $net] }
+}
+write_def $route_base.before.def
 
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -36,72 +158,218 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# Nets on new, resized or moved cells lose their wires
+# Nets to reroute
 set touched {}
+set added 0
+set changed 0
 foreach inst [$block getInsts] {
   if {[unchanged $inst]} continue
+  if {[dict exists $places [$inst getName]]} { incr changed } else { incr added }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set touched [$net getName] $net
   }
 }
+
+# A net can leave the repair with its old pins but without wires: on run 10
+# at 8 ps of hold margin, _001188_ came out so, its pins in a new order.
+# Such a net gets its old wires back; one whose pins changed is rerouted.
+set restored {}
+dict for {name pins} $wired {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $touched $name]} continue
+  if {[net_pins $net] ne $pins} {
+    dict set touched $name $net
+  } elseif {[$net getWire] eq "NULL"} {
+    dict set restored $name $net
+  }
+}
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -allow_congestion
+utl::info FLW 961 "eco: $added cells added, $changed resized or moved, [dict size $touched] nets to reroute,\
+ [dict size $restored] to restore"
 
-# The detailed router routes every net that has guides, wired or not, and
-# the routed database keeps all of them: on run 09 it rerouted the whole
-# block over its wires. Only unwired nets keep their guides.
-proc keep_wired_nets {} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} { $net clearGuides }
+# ----------------------------------------------------------------------------
+# Wires from DEF
+# ----------------------------------------------------------------------------
+# Builds the wires of the given nets from a DEF's NETS section, statement by
+# statement as odb's DEF reader does, and returns the nets it had no route
+# for.
+proc splice_wires {def_file nets} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set file [open $def_file]
+  set text [read $file]
+  close $file
+  set routes {}
+  foreach entry [regexp -all -inline {\n    - [^;]*;} [string range $text [string first "\nNETS " $text] end]] {
+    regexp {^\s*- (\S+)} $entry -> name
+    if {[dict exists $nets $name] && [regexp {\+ ROUTED (.*);} $entry -> route]} { dict set routes $name $route }
   }
-}
-keep_wired_nets
-utl::info FLW 961 "eco: [dict size $touched] nets to reroute"
 
-# Detailed route of the unwired nets
-# On a routed block the router can stop with DRT-1231, a pin without access
-# point, on a net that was not touched. That net loses its wire, gets a
-# global route by a reconnection, and the routing runs again.
-set drc_report $::env(WORK)/eco_${corner}_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -or_seed 42 -output_drc $drc_report -verbose 1} message]} break
-  if {$attempt == 3 || ![string match *DRT-1231* $message]} { error $message }
-  set blocked {}
-  foreach word [regexp -all -inline {[^\s()]+/[^\s()]+} $message] {
-    set iterm [$block findITerm $word]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set blocked [[$iterm getNet] getName] $iterm }
+  set encoder [odb::dbWireEncoder]
+  set missing {}
+  dict for {name net} $nets {
+    if {![dict exists $routes $name]} {
+      lappend missing $name
+      continue
+    }
+    $encoder begin [odb::dbWire_create $net]
+    set rule [$net getNonDefaultRule]
+    foreach statement [split [regsub -all {\s+NEW\s+} [string trim [dict get $routes $name]] \x01] \x01] {
+      set tokens [regexp -all -inline {\([^)]*\)|[^\s()]+} $statement]
+      set layer [$tech findLayer [lindex $tokens 0]]
+      if {$rule ne "NULL" && [lindex $tokens 1] ne "TAPER" && [$rule getLayerRule $layer] ne "NULL"} {
+        $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
+      } else {
+        $encoder newPath $layer ROUTED
+      }
+      set rect 0
+      foreach token [lrange $tokens 1 end] {
+        if {$token eq "TAPER"} continue
+        if {$token eq "RECT"} {
+          set rect 1
+        } elseif {[string index $token 0] eq "("} {
+          set values [string trim $token "() "]
+          if {$rect} {
+            $encoder addRect {*}$values
+            set rect 0
+            continue
+          }
+          lassign $values next_x next_y extension
+          if {$next_x ne "*"} { set x $next_x }
+          if {$next_y ne "*"} { set y $next_y }
+          if {$extension eq ""} { $encoder addPoint $x $y } else { $encoder addPoint $x $y $extension }
+        } elseif {[$tech findVia $token] ne "NULL"} {
+          $encoder addTechVia [$tech findVia $token]
+        } elseif {[$block findVia $token] ne "NULL"} {
+          $encoder addVia [$block findVia $token]
+        } else {
+          error "eco: via $token of $name is in neither the technology nor the block"
+        }
+      }
+    }
+    $encoder end
   }
-  if {[dict size $blocked] == 0} { error "eco: no net found in: $message" }
-  global_route -start_incremental
-  dict for {name iterm} $blocked {
-    set net [$iterm getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental -allow_congestion
-  keep_wired_nets
-  utl::warn FLW 965 "eco: DRT-1231 on [dict keys $blocked], routing again"
+  return $missing
 }
-# A clean route may leave no report behind
+
+set missing [splice_wires $route_base.before.def $restored]
+if {[llength $missing]} { error "eco: no old wires for [join $missing]" }
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+# The router does not hold routed wires to corner spacing against special
+# wires: on run 10 it left an M3 corner of a changed net 18 nm from a held
+# one, which sign-off's check found. So each result is checked with all nets
+# as they are, and each violation on a changed net becomes a keep-out for
+# the next round. The check runs in a session of its own because a second
+# check_drc in one session still sees the wires of the first.
+set rerouted 0
 set violations 0
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
-  set violations [llength [regexp -all -inline -line {^violation type} [read $report]]]
-  close $report
+if {[dict size $touched]} {
+  set file [open $route_base.guides w]
+  set xs {}
+  set ys {}
+  dict for {name net} $touched {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+      set via_layer [$guide getViaLayer]
+      puts $file [list $name [[$guide getLayer] getName] [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+  }
+  close $file
+  write_def $route_base.def
+  file delete $route_base.keepouts
+
+  set lefs {}
+  foreach name [list [[$db getTech] getName] {*}[lmap lib [$db getLibs] { $lib getName }]] {
+    lappend lefs $::env(FLOW_HOME)/platforms/asap7/lef/$name.lef
+  }
+  set margin [$block micronsToDbu 1]
+  set check_box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+                      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+  set keepout [$block micronsToDbu 0.05]
+
+  for {set round 1} {1} {incr round} {
+    # Routing session
+    dict for {name net} $touched {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    if {[catch {exec env ECO_ROUTE=$route_base ECO_LEFS=$lefs \
+                  openroad -no_splash -no_init -threads [ord::thread_count] -exit [info script] \
+                  >& $route_base.$round.log}]} {
+      error "eco: the routing session failed, see $route_base.$round.log"
+    }
+    set file [open $route_base.$round.log]
+    set passes [regexp -all -inline {Number of violations = \d+} [read $file]]
+    close $file
+    utl::info FLW 963 "eco: round $round, router violations by pass: [lmap pass $passes { lindex $pass end }]"
+
+    # Splice, where a net of one pin has no route
+    set missing [splice_wires $route_base.routed.def $touched]
+    foreach name $missing {
+      set net [dict get $touched $name]
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { error "eco: $name came back unrouted" }
+    }
+    set rerouted [expr {[dict size $touched] - [llength $missing]}]
+
+    # Check session
+    write_db $route_base.check.odb
+    if {[catch {exec env ECO_CHECK=$route_base ECO_BOX=$check_box \
+                  openroad -no_splash -no_init -threads [ord::thread_count] -exit [info script] \
+                  >& $route_base.$round.check.log}]} {
+      error "eco: the check session failed, see $route_base.$round.check.log"
+    }
+    file rename -force $route_base.check.rpt $route_base.$round.check.rpt
+    set file [open $route_base.$round.check.rpt]
+    set report [read $file]
+    close $file
+    set found {}
+    foreach {-> sources x1 y1 x2 y2 layer} [regexp -all -inline \
+        {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $report] {
+      foreach source $sources {
+        if {[dict exists $touched [string range $source 4 end]]} {
+          lappend found [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] { $block micronsToDbu $value }]]
+          break
+        }
+      }
+    }
+    set violations [llength $found]
+    utl::info FLW 967 "eco: round $round, $violations violations on changed nets"
+    if {$violations == 0 || $round == 3} break
+
+    # Keep-outs stay off M1 and V1, where they would cover cell pins
+    set file [open $route_base.keepouts a]
+    foreach marker $found {
+      lassign $marker layer x1 y1 x2 y2
+      if {$layer in {M1 V1}} continue
+      puts $file [list $layer [expr {$x1 - $keepout}] [expr {$y1 - $keepout}] [expr {$x2 + $keepout}] [expr {$y2 + $keepout}]]
+    }
+    close $file
+  }
+  file delete $route_base.check.odb
 }
 
+# ----------------------------------------------------------------------------
 # Fill and supplies
+# ----------------------------------------------------------------------------
+# The routing stage's list in its order, so that untouched gaps fill as
+# before.
 set fill_masters {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(FILLER|DECAP)} [$master getName]]} { lappend fill_masters [$master getName] }
+foreach flavour {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_masters ${cell}_ASAP7_75t_$flavour
   }
 }
 filler_placement $fill_masters
@@ -109,7 +377,7 @@ global_connect
 
 set antennas [check_antennas -report_file $::env(WORK)/eco_${corner}_antennas.rpt]
 utl::info FLW 962 [format "eco: %d nets rerouted in %d s, %d routing violations, %d antenna violations" \
-  [dict size $touched] [expr {[clock seconds] - $start}] $violations $antennas]
+  $rerouted [expr {[clock seconds] - $start}] $violations $antennas]
 
 write_db $database
 define_process_corner -ext_model_index 0 X

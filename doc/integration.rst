@@ -21,8 +21,11 @@ connect, time, test and power it.
 Every figure below names the run that made it. Run 10 is the build of the
 frozen RTL of commit ebf644f to GDS, with the power grid of the block
 specification, section 10, and a clock buffer of its own for each macro. Its
-whole sign-off ends in SIGNOFF PASS with 29 checks passed. Run 09, the first
-full build, came from the RTL of commit 7e95cba.
+whole sign-off ends in SIGNOFF PASS with 29 checks passed. Run 11, release
+1.0.1, is the same build made by ``make signoff`` from a clean checkout; its
+layout and figures equal run 10's, and its timing views are written by the
+revised flow/handoff.tcl (section 2.1). Run 09, the first full build, came
+from the RTL of commit 7e95cba.
 
 2 Hand-off views
 ================
@@ -62,53 +65,73 @@ it with the matching timing view.
 ----------------
 
 Each timing view models mission mode (func) at one corner, SS at 0.63 V and
-100 C or FF. It is written from constraints without a driving cell and without
-the sign-off load on the inputs, since the model would otherwise count the
-driver's delay into every input arc and carry 10 fF in every input pin's
-capacitance. With both corners in one session, the fast view would get the
-slow corner's clock-to-output delays and hide hold misses at the top.
+100 C or FF. OpenSTA's model writer gives the view its pins and arcs, and
+flow/handoff.tcl then replaces every figure with the routed block's own
+timing at that corner, with its extracted parasitics and the sign-off
+derates (5% on cells and nets, 10% on the SRAM macros). Constraints without
+a driving cell and without the sign-off load on the inputs are used, so the
+top's own driver and load come on top of the model. Each view is written in
+a session with only its corner loaded, because with both corners loaded the
+fast view would get the slow corner's clock-to-output delays and hide hold
+misses at the top. The arcs are listed in the table below.
 
-Input arcs are setup and hold against the pin's own clock, counted from the
-clock's edge at the block's clock pin. Output arcs are clock-to-output from
-that edge, as tables over the output load. Each arc includes the block's own
-clock insertion, so the top times the block's clock pins as ideal leaves of
-its tree. OpenSTA writes the model without the sign-off derates, so the top
-derates the block's instance by 5%, early and late, like any cell, and adds
-its own uncertainty.
+======================  ======================  ====================================================
+arc                     Liberty                 figure
+======================  ======================  ====================================================
+input setup and hold    scalar constraint       derated data path from the pin with no external
+                                                delay, against the clock's delay from its pin to
+                                                the capturing register
+clock to output         table over output load  latest arrival at the port from the clock's edge at
+                                                its pin, with the port net's wire, at each load of
+                                                the table
+output capacitance      0 fF                    the port net's wire is inside the tables
+clock tree path         scalar, min and max     the writer's insertion delays scaled by 0.95 and
+                                                1.05
+======================  ======================  ====================================================
 
-``make compare-views`` times each model beside the routed block at its
-corner. It holds every arc to the block timed without derates and to the
-block as sign-off times it, with the model's clock-to-output derated by 5%,
-and fails when any arc differs by more than 5 ps. The table gives the largest
-difference of the model per port group, model less block, at the 10 fF
-sign-off load (run 10). A negative figure is optimistic at the top.
+The model carries the block's own on-chip variation. The top therefore
+applies no derate of its own to this instance (for example
+``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on the
+instance after its global derates), times the block's clock pins with
+propagated clocks and adds its own uncertainty. Under that condition the
+model reproduces sign-off's timing of the routed block.
 
-==========  ================  ==============  ==============  ==============  ==============
-ports       arc               SS, no derate   SS, sign-off    FF, no derate   FF, sign-off
-==========  ================  ==============  ==============  ==============  ==============
-ch\_        setup             0.0 ps          -12.8 ps        0.0 ps          -7.2 ps
-ch\_        hold              0.0 ps          -13.1 ps        0.0 ps          -7.5 ps
-reg\_       setup             0.0 ps          -20.5 ps        0.0 ps          -13.1 ps
-rst\_       setup             0.0 ps          -15.1 ps        0.0 ps          -10.5 ps
-tr\_        clock to output   -32.8 ps        -34.5 ps        -17.8 ps        -18.7 ps
-reg\_       clock to output   -18.5 ps        -19.4 ps        -10.7 ps        -11.3 ps
-scan_out    clock to output   -94.1 ps        -98.8 ps        -53.3 ps        -55.9 ps
-==========  ================  ==============  ==============  ==============  ==============
+``make compare-views`` checks exactly that. It times each model beside the
+routed block at its corner, reads each clock-to-output table at the 10 fF
+sign-off load plus the output pin's own capacitance (which OpenSTA adds to
+the load of the net at the top), and fails when any arc differs from
+sign-off's timing by more than 5 ps. The table gives the largest difference
+per port group, model less block, for the views of release 1.0 (run 10) and
+of release 1.0.1 (run 11). A negative figure is optimistic at the top.
 
-The input arcs equal the block's timing without derates. The derates that
-the model leaves out make them up to 20.5 ps optimistic at SS, which no cell
-derate at the top can restore on a check. The clock-to-output arcs fall short
-of the block's timing even without derates, by up to 32.8 ps at SS on the
-tr\_ port, 18.5 ps on the register port and 94.1 ps on scan_out, and the
-cause is still open (section 11). Run 10's views therefore fail the
-comparison at both corners. Until they pass, the top keeps 21 ps of extra
-setup and hold margin on the block's inputs and takes each output's timing
-from its budget in section 5 rather than from the model.
+==========  ================  ==========  ==========  ==========  ==========
+ports       arc               1.0, SS     1.0, FF     1.0.1, SS   1.0.1, FF
+==========  ================  ==========  ==========  ==========  ==========
+ch\_        setup             -12.8 ps    -7.2 ps     0.0 ps      0.0 ps
+ch\_        hold              -13.1 ps    -7.5 ps     0.0 ps      0.0 ps
+reg\_       setup             -20.5 ps    -13.1 ps    0.0 ps      0.0 ps
+rst\_       setup             -15.1 ps    -10.5 ps    0.0 ps      0.0 ps
+tr\_        clock to output   -34.5 ps    -18.7 ps    +0.2 ps     -0.1 ps
+reg\_       clock to output   -19.4 ps    -11.3 ps    +0.2 ps     -0.1 ps
+scan_out    clock to output   -98.8 ps    -55.9 ps    -0.4 ps     -0.2 ps
+==========  ================  ==========  ==========  ==========  ==========
 
-The model has one clock-to-output delay for each output edge, the late one.
-The earliest change at an output comes sooner, so a hold check at the
-receiving partition uses the block's own budget, an output delay of 0 ps
-(section 5), rather than the model's delay alone.
+The release 1.0 figures are those of its own comparison, which read the
+tables at 10 fF alone and derated the model's clock-to-output by 5%. Three
+terms made them, all shown by scripts/view_terms.tcl on run 10 (the run
+record gives the split). The writer timed each output at its driver and put
+the port net's wire into the output pin's capacitance, which the old
+comparison left out. Read with that capacitance, the wire's resistance was
+still missing, up to 12.6 ps on scan_out[0] at SS. And the writer left out
+the derates, which no cell derate at the top restores on a setup or hold
+check.
+
+The model has one clock-to-output delay for each output edge, the latest.
+The earliest change at an output comes sooner (the comparison's log lists
+it), so a hold check at the receiving partition uses the block's own budget,
+an output delay of 0 ps (section 5), rather than the model's delay alone.
+The input constraints are scalars, so they do not follow the slew of the
+top's driver at the pin.
 
 3 Outline and layers
 ====================
@@ -503,16 +526,13 @@ drawn from sign-off's ir check with the bumps as sources.
 10 Known limits
 ===============
 
-The table gives what stands open in run 10 and what it means for the top.
+The table gives what stands open and what it means for the top.
 
 ========================  ==============================================  ==============================================
-item                      figure (run 10)                                 effect at the top
+item                      figure (runs 10 and 11)                         effect at the top
 ========================  ==============================================  ==============================================
-ECO repair by new cells   not completed, detailed routing of 14 nets      a late repair that threshold-voltage swaps
-                          stopped at 20.4 GB after 24 minutes             cannot make needs a new layout
-timing view inputs        no OCV derate, up to 20.5 ps optimistic at SS   21 ps of extra margin on the inputs
-timing view outputs       up to 32.8 ps short at SS on tr\_, 18.5 ps on    output budgets from section 5
-                          reg\_ and 94.1 ps on scan_out, cause open
+ECO repair by new cells   on a planted 8 ps hold margin, one endpoint     none for a delivered layout; a late repair
+                          kept +4.95 ps (run 10's database)               may leave a path short of its margin
 earliest output change    not in the model, which has only the late       hold at the receiver from the block's budget
                           delay                                           (section 5)
 cell count                68,166 synthesized and 66,727 routed against    none, the outline of section 3 is fixed
@@ -522,21 +542,11 @@ cell count                68,166 synthesized and 66,727 routed against    none, 
 11 Open items
 =============
 
-The repair of timing by new or resized cells, which routes only the changed
-nets, has not completed on this block. On run 10's routed database a planted
-hold margin of 8 ps gave 14 nets to reroute, and detailed routing grew to
-20.4 GB in its first pass and was stopped after 24 minutes. Threshold-voltage
-swaps, which need no new wire, are the only repair that has run through to a
-layout and its sign-off, and run 10 needed none.
-
-The timing views' clock-to-output arcs are shorter than the routed block's
-own timing without derates, by up to 94.1 ps at SS and 53.3 ps at FF, both on
-scan_out[0] (run 10). At SS 81 of the 350 arcs differ by more than 5 ps, all
-of them outputs. Without scan_out the worst is 32.8 ps at SS on tr_q[4] and
-18.5 ps on reg_ack. The input arcs carry no OCV derate, so against
-sign-off's timing 266 arcs at SS and 243 at FF differ by more than 5 ps. The
-cause of the short outputs is open. In run 09 the worst was 72.1 ps at SS on
-the register port.
+The repair of timing by new or resized cells now routes only the changed
+nets and reaches a layout that passes sign-off's drc, lvs, routing and
+timing checks. On run 10's database with a planted hold margin of 8 ps it
+added 7 buffers and rerouted 14 nets, and one endpoint kept +4.95 ps because
+the repair's change on its net came back undone (run record of run 11).
 
 The frozen RTL synthesizes to 68,166 cells with six lanes, the fewest the
 block specification accepts (section 11), against about 50,000 planned, and

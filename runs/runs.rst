@@ -19,6 +19,7 @@ run    lanes   stage reached   WNS        TNS   hold WNS   overflow  DRC    area
 08     6       clock trees     +90.9 ps   0     +10.1 ps   n/a       n/a    18,559       n/a     n/a           none
 09     6       GDS, sign-off   +53.9 ps   0     -0.7 ps    0         0      18,664       70,211  4,853         1 buffer to RVT
 10     6       GDS, sign-off   +37.1 ps   0     +4.9 ps    0         0      18,686       66,727  1,133         none needed
+11     6       GDS, sign-off   +37.1 ps   0     +4.9 ps    0         0      18,686       66,727  1,133         none needed
 =====  ======  ==============  =========  ====  =========  ========  =====  ===========  ======  ============  ==================
 
 Area is the synthesized area with the 10,216 um2 of macros. Run 00's figures
@@ -33,4 +34,8 @@ final count (sign-off's drc check passed), and whose hold figure is before the
 threshold-voltage ECO. Run 10 is the frozen RTL built by ``make`` with the
 power grid sized from a current budget, macro clock buffers and scan chains
 restitched by clock leaf; its cells and hold buffers are counted on the final
-database.
+database. Run 11 is release 1.0.1, ``make signoff`` from a clean checkout of
+commit 9185472 at eight threads; its final DEF and synthesized netlist equal
+run 10's line for line, apart from their date lines. The ECO demonstration
+on run 10's database (run record of run 11) is not a row, since it is no
+build of the release.

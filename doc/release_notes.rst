@@ -1,18 +1,64 @@
 .. ============================================================================
-.. release_notes.rst : release 1.0 of gismondine_cr
+.. release_notes.rst : releases of gismondine_cr
 .. ============================================================================
 
 ==============================
 Gismondine-CR release notes
 ==============================
 
-1 Release 1.0
+1 Release 1.0.1
+===============
+
+Release 1.0.1 is ``make signoff`` run from a clean checkout of commit
+9185472 with an empty build folder, at the Makefile's eight threads (run
+11). It builds the frozen RTL (commit ebf644f) through every stage, writes
+the hand-off views, runs the whole ``signoff run --record`` and then the
+project's own final checks. The RTL, floorplan, power grid and clock trees
+are those of release 1.0, and every stage's figures equal run 10's: 65,146
+cells placed with +82.9 ps of setup and -10.2 ps of hold before the tree,
+66,727 cells in the final layout with +37.1 ps of setup at SS and +4.9 ps
+of hold at FF.
+
+Sign-off ends in SIGNOFF PASS with 29 checks passed and five not applicable (frozen, antenna, levels, faults, and record, which wrote its 14 figures to ``runs/signoff.csv`` unchanged). The project's own checks pass
+all 31 steps, so ``make signoff`` exits 0. The whole run took 4 h 43 min.
+
+The table lists what the release closed.
+
+==========================  ==============================  ==============================
+item                        release 1.0                     release 1.0.1
+==========================  ==============================  ==============================
+timing views against        up to 98.8 ps short at SS,      within 0.4 ps at SS and 0.2 ps
+sign-off's timing           55.9 ps at FF; comparison       at FF, 350 arcs each; passes
+                            fails
+ECO repair by new cells     stopped in detailed routing     14 nets rerouted in 9 minutes
+                            at 20.4 GB                      at 6.7 GB, no other net moved,
+                                                            drc, lvs, routing and timing
+                                                            pass
+mutant survivors            6, 16, 29, 95, 96 unanswered    96 caught; 16, 29, 95 proved
+                                                            to change no port; 6 legal
+mutants caught              27 of 30, 18 of 20              27 of 30, 19 of 20
+==========================  ==============================  ==============================
+
+The timing views now take every figure from the routed block's own timing
+with the sign-off derates, each output timed at every load of its table with
+its port wire, and the top applies no derate to the instance (integration
+notes, section 2.1). Views built from release 1.0.1 replace those of 1.0 at
+the top; the pins, outline and constraints are unchanged.
+
+Two later commits change what ``make signoff`` runs. Commit
+b5af0e5 adds the sweep race to the bench's acq420 run, and the mutant
+figures above come from sign-off's function checks at commit c023726 on the
+same netlists. Commit a765572 rewrites the ECO stage's repair by new cells,
+which the release build does not enter (no repair is needed with the margin
+at 0), so the stage's database stays byte-identical to run 10's.
+
+2 Release 1.0
 =============
 
 Release 1.0 is the frozen RTL (commit ebf644f) built to GDS by ``make`` from
 an empty build folder with the flow of commit 1879f96 (run 10), with its
-hand-off views and integration notes. The README's figures come from that
-run and its whole sign-off, recorded in ``runs/signoff.csv``.
+hand-off views and integration notes, and its whole sign-off was recorded in
+``runs/signoff.csv``.
 
 The whole sign-off of run 10 ends in SIGNOFF PASS: 29 checks pass and five
 have nothing to judge (frozen, antenna, levels, faults and record). Setup
@@ -20,11 +66,16 @@ slack is +37.1 ps at SS and hold slack +4.9 ps at FF in every mode, the
 static drop 1.39% on VDD and 1.49% on VSS, and the clock-pin slew 52.5 ps at
 TT. The release bars of ``signoff run --release`` pass
 as well (30 checks, its figures equal to the record). The project's own final
-checks pass 29 of 31 steps; the comparison of the Liberty views with the
-routed block fails at both corners and stays open below.
+checks pass 29 of 31 steps. The comparison of the Liberty views with the
+routed block fails at both corners, so ``make signoff`` exits non-zero on
+release 1.0. Its release check, a clean checkout of commit c95a8a9 and
+``make signoff`` at eight threads, took 3 h 57 min, with every stage's
+figures equal to run 10's and sign-off passing 30 checks with 4 not
+applicable, the record check then comparing with ``runs/signoff.csv``.
+Release 1.0.1 closed the comparison.
 
-2 Closed in this release
-========================
+2.1 Closed in release 1.0
+-------------------------
 
 The table lists what run 10 closed against the first full layout (run 09).
 
@@ -48,18 +99,17 @@ Each open item stands in ``signoff/pending`` with its figure.
 ============  ==========================================================
 key           figure
 ============  ==========================================================
-views_model   Liberty clock-to-output arcs up to 94.1 ps short of the
-              routed block at SS (scan_out[0]), input arcs without OCV
-              derate (up to 20.5 ps optimistic); the project's comparison
-              fails in ``make signoff``
-eco_reroute   repair by new cells not completed: detailed routing of
-              14 changed nets reached 20.4 GB and was stopped
 cell_count    68,166 cells synthesized against about 50,000 planned, with
               the fewest lanes the specification accepts
+eco_margin    the ECO demonstration's planted 8 ps hold margin holds at
+              every endpoint but one, which keeps +4.95 ps because
+              repair_timing's change there came back undone
 ============  ==========================================================
 
-Five mutants of sign-off's draw survive (6, 16, 29, 95 and 96) while both of
-its bars are met; no better test has been written for them yet.
+Mutant 6 of sign-off's draw stays uncaught, since the interface
+specification allows both its reopening times. The timing model has one
+clock-to-output delay per output edge, the latest, so hold at a receiving
+partition is taken from the block's budget (integration notes, section 2.1).
 
 4 Hand-off
 ==========
@@ -75,9 +125,10 @@ protocol, supplies and bumps, outline and known limits.
 =========================
 
 All results are rebuilt from the committed files. ``make signoff`` runs every
-stage into ``build/gismondine_cr/``, writes the views, runs ``signoff run``
-on the final database and then the project's own checks
-(``scripts/signoff_checks.sh``). ``make pictures`` draws the layout, unit,
-congestion and drop pictures under ``runs/``. ``make test`` is what CI runs.
-On ten threads the build takes about three hours, half of it in detailed
-routing (27.8 GB at its peak), and the sign-off about 35 minutes.
+stage into ``build/gismondine_cr/``, writes the views, runs ``signoff run
+--record`` on the final database, which renews ``runs/signoff.csv``, and then
+the project's own checks (``scripts/signoff_checks.sh``). ``make pictures``
+draws the layout, unit, congestion and drop pictures under ``runs/``,
+``make proofs`` runs the mutant proofs and ``make test`` is what CI runs. On
+the Makefile's eight threads run 11 took 4 h 43 min in all: the flow to the final layout and views 3 h 12 min (detailed routing 1 h 57 min), the sign-off 38 min and the own checks 53 min, on a machine shared with other runs.
+Detailed routing peaked at 27.4 GB.

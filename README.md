@@ -11,59 +11,78 @@ to timing recovery. It is one flat ASAP7 block, `gismondine_cr`, clocked at
 
 ![routed layout by unit](runs/units.png)
 
-The block is **signed off**: the whole `signoff run` on run 10's layout, the
-frozen RTL built to GDS by `make` from an empty build folder, ends in SIGNOFF
-PASS with 29 checks passed and none pending, and `signoff run --release`
-passes too (30 checks). Four items stay open in `signoff/pending` under the
-project's own keys (see Open). Release 1.0 is described in the release notes.
+The block is **signed off**. Release 1.0.1 is run 11: `make signoff` from a
+clean checkout of commit 9185472 with an empty build folder, at the Makefile's
+eight threads, built every stage from the frozen RTL, wrote the views and ran
+the whole `signoff run --record`, which ends in SIGNOFF PASS with 29 checks
+passed and five not applicable (frozen, antenna, levels, faults, and record,
+which wrote its 14 figures to `runs/signoff.csv` unchanged). The project's own
+final checks (`scripts/signoff_checks.sh`) then passed all 31 steps, the
+comparison of the timing views with the routed block included, so `make
+signoff` exits 0. It took 4 h 43 min on a machine shared with other runs.
+Every stage's figures equal run 10's (release 1.0), since the RTL, floorplan,
+grid and clock trees are unchanged. The release notes describe both releases.
 
-The picture shows run 10's routed block with the cells shaded by unit: eight
-history macros south-west, the state RAM in the centre, the crossing buffer's
-register file at the north centre and the two header-store macros on the east
-edge, with the correlator lanes west of them.
+The picture shows run 10's routed block (run 11's is the same layout) with the
+cells shaded by unit: eight history macros south-west, the state RAM in the
+centre, the crossing buffer's register file at the north centre and the two
+header-store macros on the east edge, with the correlator lanes west of them.
 
 ## Targets and measured results
 
 Each figure names the run that made it; the runs are recorded under `runs/`.
 Run 10 is the full build of the frozen RTL (commit ebf644f) by `make` from an
 empty build folder, with the flow of commit 1879f96, followed by the whole
-sign-off (`runs/signoff.csv`).
+sign-off. Run 11 is `make signoff` from a clean checkout of commit 9185472
+(release 1.0.1); its layout, timing and sign-off figures equal run 10's, and
+its record is `runs/signoff.csv`. The mutant figures come from the sign-off
+of the function checks at commit c023726, whose bench holds the test that
+catches mutant 96.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | clk_smp 967.68 MHz (1.0334 ns), clk_ch 1.0 GHz | both applied in every mode | 10 |
-| setup, SS with 5% OCV | slack >= 0 | +37.1 ps (func and capture), +512.6 ps (shift) | 10, sign-off |
-| hold, SS, TT and FF | slack >= 0 | +4.9 ps at FF in every mode, +17.8 ps at TT, +28.7 ps at SS | 10, sign-off |
-| skew per domain, controller included | <= 80 ps | clk_smp 61.7 ps (SS) and 52.9 ps (FF), clk_ch 16.0 and 15.7 ps | 10, `scripts/clock_targets.tcl` |
-| insertion delay, controller included | <= 350 ps | clk_smp 326.3 ps, clk_ch 181.7 ps at SS | 10 |
-| clock-pin slew at TT | <= 60 ps | 52.5 ps, none of 8,596 pins over | 10, sign-off |
-| port registers' skew | sign-off's port window | clk_smp 21.4 ps, clk_ch 5.5 ps at SS | 10, sign-off |
-| SLVT share of cells | <= 35% | 5.5% (3,669 of 66,715 cells) | 10, `scripts/targets.tcl` |
-| outline | die at most 38,000 um2, about 2:1 | die 273.46 x 138.73 um (37,938 um2), core 269.41 x 134.46 um, fixed | 10 |
-| starting utilization | 52% | 51.6% for the frozen RTL in the fixed core, 54.4% routed | 10 |
-| routing layers | signals M1 to M7, M8 and M9 power | router checker and DRC clean | 10, sign-off |
-| static IR drop per rail | <= 3% | 1.39% VDD, 1.49% VSS, bumps as sources (run 09: 9.33% and 7.64%) | 10, sign-off |
-| power | reported | 98.4 mW on the workload run, 140.6 mA per rail | 10, sign-off |
+| clock | clk_smp 967.68 MHz (1.0334 ns), clk_ch 1.0 GHz | both applied in every mode | 11 |
+| setup, SS with 5% OCV | slack >= 0 | +37.1 ps (func and capture), +512.6 ps (shift) | 11, sign-off |
+| hold, SS, TT and FF | slack >= 0 | +4.9 ps at FF in every mode, +17.8 ps at TT, +28.7 ps at SS | 11, sign-off |
+| skew per domain, controller included | <= 80 ps | clk_smp 61.7 ps (SS) and 52.9 ps (FF), clk_ch 16.0 and 15.7 ps | 11, `scripts/clock_targets.tcl` |
+| insertion delay, controller included | <= 350 ps | clk_smp 326.3 ps, clk_ch 181.7 ps at SS | 11 |
+| clock-pin slew at TT | <= 60 ps | 52.5 ps, none of 8,596 pins over | 11, sign-off |
+| port registers' skew | sign-off's port window | clk_smp 21.4 ps, clk_ch 5.5 ps at SS | 11, sign-off |
+| SLVT share of cells | <= 35% | 5.5% (3,669 of 66,715 cells) | 11, `scripts/targets.tcl` |
+| outline | die at most 38,000 um2, about 2:1 | die 273.46 x 138.73 um (37,938 um2), core 269.41 x 134.46 um, fixed | 11 |
+| starting utilization | 52% | 51.6% for the frozen RTL in the fixed core, 54.4% routed | 11 |
+| routing layers | signals M1 to M7, M8 and M9 power | router checker and DRC clean | 11, sign-off |
+| static IR drop per rail | <= 3% | 1.39% VDD, 1.49% VSS, bumps as sources (run 09: 9.33% and 7.64%) | 11, sign-off |
+| power | reported | 98.4 mW on the workload run, 140.6 mA per rail | 11, sign-off |
 | hold buffers | fixed at their cause | 1,133 (run 09: 4,853) | 10, `scripts/hold_buffers.tcl` |
-| capture pulses | two per controller at its period | 2 and 2, 1.034 ns and 1.000 ns apart, final netlist | 10 |
-| scan | eight chains, each in one domain | 7 x clk_smp (1,063 to 1,067), 1 x clk_ch (1,097), shifted on the final netlist | 10 |
-| throughput | >= 500 samples per kcycle, none lost | 505.2 (workload run, input 1% over nominal) | 10, sign-off |
-| size | about 50,000 cells, 6 to 12 lanes | 68,166 synthesized, 66,727 routed, with 6 lanes (specification section 11) | 10 |
-| coverage | 90% of lines and branches | 99.86% and 99.39%, in CI | 10, CI |
-| mutants | sign-off's bars | 27 of 30 and 18 of 20 caught | 10, sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable | 10 |
+| capture pulses | two per controller at its period | 2 and 2, 1.034 ns and 1.000 ns apart, final netlist | 11 |
+| scan | eight chains, each in one domain | 7 x clk_smp (1,063 to 1,067), 1 x clk_ch (1,097), shifted on the final netlist | 11 |
+| throughput | >= 500 samples per kcycle, none lost | 505.2 (workload run, input 1% over nominal) | 11, sign-off |
+| size | about 50,000 cells, 6 to 12 lanes | 68,166 synthesized, 66,727 routed, with 6 lanes (specification section 11) | 11 |
+| coverage | 90% of lines and branches | 99.86% and 99.39% | 11, sign-off |
+| mutants | sign-off's bars | 27 of 30 and 19 of 20 caught; 16, 29 and 95 proved to change no port, 6 legal under the interface specification | c023726, sign-off; `make proofs` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable (the record written, equal to run 10's) | 11 |
+| timing views | within 5 ps of the routed block at SS and FF | worst 0.4 ps at SS, 0.2 ps at FF, 350 arcs each (release 1.0: 98.8 ps) | 11, `make compare-views` |
 
 ## ECO
 
 The `eco` stage times the routed database one corner a session, with the
 parasitics extracted in a session of their own so that the database keeps
 the router's patches. Threshold-voltage swaps come first, since they need no
-new wire; only a miss that they leave is repaired with new or resized cells,
-incremental global routing and detailed routing of the changed nets alone.
-After the finishing stage, `flow/eco_hold_vt.tcl` times mission mode at FF on
-the final parasitics and swaps the last LVT buffer of any path that misses
-hold. In run 10 neither found anything to mend. The repair by new cells has
-not completed on this block (see Open).
+new wire. A miss that they leave is repaired with new or resized cells
+(`flow/eco_repair.tcl`): the changed nets are routed in a session of their
+own with every other net held as special wires, checked with all nets
+regular and spliced back, so no other wire moves. After the finishing stage,
+`flow/eco_hold_vt.tcl` times mission mode at FF on the final parasitics and
+swaps the last LVT buffer of any path that misses hold. In runs 10 and 11
+neither found anything to mend.
+
+On run 10's database with a planted hold margin of 8 ps
+(`make eco final ECO_HOLD_MARGIN=8`), the repair added 7 buffers, rerouted
+14 nets in 9 minutes at 6.7 GB, moved no other net (`make compare-wires`)
+and reached a layout whose drc, lvs, routing and timing pass in sign-off.
+One endpoint kept +4.95 ps, short of the planted margin (see Open). The run
+record is `runs/11_release.rst`.
 
 ## RTL freeze
 
@@ -75,21 +94,16 @@ configuration.
 
 Each item stands in `signoff/pending` with its figure.
 
-- The Liberty timing views are beyond 5 ps of the routed block's own
-  timing: clock-to-output arcs short by up to 94.1 ps at SS (scan_out[0]),
-  32.8 ps on tr_q and 18.5 ps on the register port, and the input arcs carry
-  no OCV derate (up to 20.5 ps optimistic against sign-off's timing).
-  `scripts/compare_views.tcl` fails on them, so `make signoff` ends in that
-  listed miss after sign-off itself has passed; the cause is not yet
-  analysed. The integration notes give the margins to keep.
-- The ECO stage's repair by new cells routes only the changed nets, but has
-  not completed on this block: detailed routing of 14 changed nets grew to
-  20.4 GB in its first pass and was stopped. Threshold-voltage swaps are the
-  only ECO that has run to a signed-off layout.
 - 68,166 cells synthesized against about 50,000 planned, with the fewest
   lanes allowed.
-- Mutants 6, 16, 29, 95 and 96 survive sign-off's draw; both bars are met,
-  but no better test has been written for them yet.
+- The ECO demonstration's planted 8 ps hold margin holds at every endpoint
+  but one, a register-file data input that keeps +4.95 ps because
+  repair_timing's change on its net came back undone.
+
+Mutant 6 of sign-off's draw stays uncaught: it moves the ch_ port's
+reopening after a second rst_ch_n within the interface specification's
+40-cycle rule. Mutants 16, 29 and 95 change no port, which `make proofs`
+shows by k-induction.
 
 ## Tools
 
@@ -97,7 +111,8 @@ The project needs the machine's `signoff` command, which is its sign-off: only
 its `SIGNOFF PASS` counts as signed off. It also uses Yosys (with read_slang),
 OpenROAD and OpenROAD-flow-scripts with its asap7 platform, Verilator, Icarus
 Verilog, KLayout's Python module, GNU make and Python 3 with NumPy and pytest
-(pytest is installed from PyPI by `.ci/run`).
+(pytest is installed from PyPI by `.ci/run`). `make proofs`, outside CI,
+needs SymbiYosys with Yices.
 
 ## Use
 
@@ -109,8 +124,10 @@ Verilog, KLayout's Python module, GNU make and Python 3 with NumPy and pytest
 | `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF and a Liberty view per corner (each corner in a session of its own) and the SDC of each mode |
 | `make refresh-views` | copies the LEF, Liberty and SDC views of the last `make views` into `views/`, which sign-off compares with a fresh build |
 | `make compare-views` | each corner's Liberty view beside the routed block's own timing, failing beyond 5 ps |
+| `make proofs` | SymbiYosys proofs that mutants 16, 29 and 95 change no port, with controls that must fail |
+| `make compare-wires` | after an ECO, fails if any net that the ECO did not touch has moved |
 | `make pictures` | layout pictures of the placed and routed block, cells by unit, the global-route congestion map and sign-off's drop map of each rail, under `runs/` |
-| `make signoff` | every stage from a clean checkout, the views, then `signoff run` and the project's own checks (`scripts/signoff_checks.sh`) |
+| `make signoff` | every stage from a clean checkout at eight threads, the views, then `signoff run --record` (renewing `runs/signoff.csv`) and the project's own checks (`scripts/signoff_checks.sh`) |
 | `python3 model/make_cases.py` | regenerates the testbench cases under `tests/cases/` from the reference model |
 
 `build/` may be a link to a folder elsewhere; every stage reruns when the

@@ -210,6 +210,7 @@ views: $(WORK)/final.odb
 # The views that sign-off compares with a fresh build are committed under
 # views/. This copies them from the last make views.
 COMMITTED_VIEWS = gismondine_cr.lef gismondine_cr_slow.lib gismondine_cr_fast.lib \
+                  gismondine_cr_slow_early.lib gismondine_cr_fast_early.lib \
                   gismondine_cr_func.sdc gismondine_cr_shift.sdc gismondine_cr_capture.sdc
 refresh-views:
 	@for file in $(COMMITTED_VIEWS); do \
@@ -218,14 +219,18 @@ refresh-views:
 	mkdir -p views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
-# Each corner's timing view beside the routed block's own timing
+# Each corner's late and early timing views beside the routed block's own
+# timing
 compare-views:
 	@status=0; \
 	for corner in slow fast; do \
-	  ODB=$(WORK)/final.odb SPEF=$(VIEWS)/gismondine_cr_$$corner.spef LIB=$(VIEWS)/gismondine_cr_$$corner.lib \
-	    CORNER=$$corner $(STAGE_ENV) openroad -no_splash -no_init -threads 2 -exit \
-	    scripts/compare_views.tcl > $(VIEWS)/compare_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(FAIL|compare_views|COMPARE)' $(VIEWS)/compare_$$corner.log; \
+	  for view in "max " "min _early"; do \
+	    set -- $$view; \
+	    ODB=$(WORK)/final.odb SPEF=$(VIEWS)/gismondine_cr_$$corner.spef LIB=$(VIEWS)/gismondine_cr_$$corner$$2.lib \
+	      CORNER=$$corner DELAY=$$1 $(STAGE_ENV) openroad -no_splash -no_init -threads 2 -exit \
+	      scripts/compare_views.tcl > $(VIEWS)/compare_$$corner$$2.log 2>&1 || status=1; \
+	    grep -E '^(FAIL|compare_views|COMPARE)' $(VIEWS)/compare_$$corner$$2.log; \
+	  done; \
 	done; \
 	exit $$status
 

@@ -43,8 +43,10 @@ abstract            gismondine_cr.lef                committed under views/
 netlist with scan   gismondine_cr.v                  build only
 parasitics, SS      gismondine_cr_slow.spef          build only
 parasitics, FF      gismondine_cr_fast.spef          build only
-timing, SS          gismondine_cr_slow.lib           committed under views/
-timing, FF          gismondine_cr_fast.lib           committed under views/
+timing, SS, late    gismondine_cr_slow.lib           committed under views/
+timing, SS, early   gismondine_cr_slow_early.lib     committed under views/
+timing, FF, late    gismondine_cr_fast.lib           committed under views/
+timing, FF, early   gismondine_cr_fast_early.lib     committed under views/
 constraints         gismondine_cr_func.sdc,          committed under views/
                     gismondine_cr_shift.sdc,
                     gismondine_cr_capture.sdc
@@ -65,7 +67,20 @@ it with the matching timing view.
 ----------------
 
 Each timing view models mission mode (func) at one corner, SS at 0.63 V and
-100 C or FF. OpenSTA's model writer gives the view its pins and arcs, and
+100 C or FF. Each corner has a late view, whose clock-to-output tables hold
+the latest arrival at each output, and an early view, whose tables hold the
+earliest. The two differ only in those tables. A Liberty arc carries one
+delay, and OpenSTA keeps only the first of two equal arcs, so the top reads
+the pair of each corner as its maximum and minimum library::
+
+    read_liberty -corner slow -max views/gismondine_cr_slow.lib
+    read_liberty -corner slow -min views/gismondine_cr_slow_early.lib
+    read_liberty -corner fast -max views/gismondine_cr_fast.lib
+    read_liberty -corner fast -min views/gismondine_cr_fast_early.lib
+
+A top that reads only the late view times hold at the receiver against
+arrivals that are too late, by up to 214.5 ps on reg_ack at FF and at least
+28.5 ps on every output (run 12). OpenSTA's model writer gives the view its pins and arcs, and
 flow/handoff.tcl then replaces every figure with the routed block's own
 timing at that corner, with its extracted parasitics and the sign-off
 derates (5% on cells and nets, 10% on the SRAM macros). Constraints without
@@ -81,9 +96,9 @@ arc                     Liberty                 figure
 input setup and hold    scalar constraint       derated data path from the pin with no external
                                                 delay, against the clock's delay from its pin to
                                                 the capturing register
-clock to output         table over output load  latest arrival at the port from the clock's edge at
-                                                its pin, with the port net's wire, at each load of
-                                                the table
+clock to output         table over output load  latest (late view) or earliest (early view) arrival
+                                                at the port from the clock's edge at its pin, with
+                                                the port net's wire, at each load of the table
 output capacitance      0 fF                    the port net's wire is inside the tables
 clock tree path         scalar, min and max     the writer's insertion delays scaled by 0.95 and
                                                 1.05
@@ -96,25 +111,30 @@ instance after its global derates), times the block's clock pins with
 propagated clocks and adds its own uncertainty. Under that condition the
 model reproduces sign-off's timing of the routed block.
 
-``make compare-views`` checks exactly that. It times each model beside the
-routed block at its corner, reads each clock-to-output table at the 10 fF
-sign-off load plus the output pin's own capacitance (which OpenSTA adds to
-the load of the net at the top), and fails when any arc differs from
-sign-off's timing by more than 5 ps. The table gives the largest difference
-per port group, model less block, for the views of release 1.0 (run 10) and
-of release 1.0.1 (run 11). A negative figure is optimistic at the top.
+``make compare-views`` checks exactly that. It times each of the four views
+beside the routed block at its corner, reads each clock-to-output table at
+the 10 fF sign-off load plus the output pin's own capacitance (which OpenSTA
+adds to the load of the net at the top), and fails when any arc differs from
+sign-off's timing by more than 5 ps. A late view's clock-to-output is held
+to the latest arrival and an early view's to the earliest. The table gives
+the largest difference per port group, model less block, for the views of
+release 1.0 (run 10), the late views of release 1.0.1 (run 11) and the
+early views (run 12). A negative figure is optimistic for setup at the top,
+and for an early view's clock-to-output a positive one is optimistic for
+hold.
 
-==========  ================  ==========  ==========  ==========  ==========
-ports       arc               1.0, SS     1.0, FF     1.0.1, SS   1.0.1, FF
-==========  ================  ==========  ==========  ==========  ==========
-ch\_        setup             -12.8 ps    -7.2 ps     0.0 ps      0.0 ps
-ch\_        hold              -13.1 ps    -7.5 ps     0.0 ps      0.0 ps
-reg\_       setup             -20.5 ps    -13.1 ps    0.0 ps      0.0 ps
-rst\_       setup             -15.1 ps    -10.5 ps    0.0 ps      0.0 ps
-tr\_        clock to output   -34.5 ps    -18.7 ps    +0.2 ps     -0.1 ps
-reg\_       clock to output   -19.4 ps    -11.3 ps    +0.2 ps     -0.1 ps
-scan_out    clock to output   -98.8 ps    -55.9 ps    -0.4 ps     -0.2 ps
-==========  ================  ==========  ==========  ==========  ==========
+==========  ================  ========  ========  ========  ========  ========  ========
+ports       arc               1.0, SS   1.0, FF   late, SS  late, FF  early,    early,
+                                                                      SS        FF
+==========  ================  ========  ========  ========  ========  ========  ========
+ch\_        setup             -12.8 ps  -7.2 ps   0.0 ps    0.0 ps    0.0 ps    0.0 ps
+ch\_        hold              -13.1 ps  -7.5 ps   0.0 ps    0.0 ps    0.0 ps    0.0 ps
+reg\_       setup             -20.5 ps  -13.1 ps  0.0 ps    0.0 ps    0.0 ps    0.0 ps
+rst\_       setup             -15.1 ps  -10.5 ps  0.0 ps    0.0 ps    0.0 ps    0.0 ps
+tr\_        clock to output   -34.5 ps  -18.7 ps  +0.2 ps   -0.1 ps   +0.2 ps   -0.1 ps
+reg\_       clock to output   -19.4 ps  -11.3 ps  +0.2 ps   -0.1 ps   +0.1 ps   +0.1 ps
+scan_out    clock to output   -98.8 ps  -55.9 ps  -0.4 ps   -0.2 ps   -0.4 ps   -0.1 ps
+==========  ================  ========  ========  ========  ========  ========  ========
 
 The release 1.0 figures are those of its own comparison, which read the
 tables at 10 fF alone and derated the model's clock-to-output by 5%. Three
@@ -126,12 +146,11 @@ still missing, up to 12.6 ps on scan_out[0] at SS. And the writer left out
 the derates, which no cell derate at the top restores on a setup or hold
 check.
 
-The model has one clock-to-output delay for each output edge, the latest.
-The earliest change at an output comes sooner (the comparison's log lists
-it), so a hold check at the receiving partition uses the block's own budget,
-an output delay of 0 ps (section 5), rather than the model's delay alone.
-The input constraints are scalars, so they do not follow the slew of the
-top's driver at the pin.
+The comparison of an early view fails when it is given the late view of the
+same corner, as a top that reads one view per corner would time hold: at FF
+all 166 clock-to-output arcs fail, reg_ack by +214.5 ps (run 12). The input
+constraints are scalars, so they do not follow the slew of the top's driver
+at the pin.
 
 3 Outline and layers
 ====================
@@ -533,8 +552,6 @@ item                      figure (runs 10 and 11)                         effect
 ========================  ==============================================  ==============================================
 ECO repair by new cells   on a planted 8 ps hold margin, one endpoint     none for a delivered layout; a late repair
                           kept +4.95 ps (run 10's database)               may leave a path short of its margin
-earliest output change    not in the model, which has only the late       hold at the receiver from the block's budget
-                          delay                                           (section 5)
 cell count                68,166 synthesized and 66,727 routed against    none, the outline of section 3 is fixed
                           about 50,000 planned, with six lanes
 ========================  ==============================================  ==============================================

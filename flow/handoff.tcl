@@ -91,6 +91,12 @@ write_timing_model -library_name gismondine_cr_$corner -cell_name gismondine_cr 
 # output is timed again at every load of the table with its wire in place,
 # its capacitance becomes 0, and every arc takes the derated figure that
 # sign-off reads. The top applies no derate of its own to this instance.
+#
+# A Liberty arc has one delay, and OpenSTA takes the first of two equal
+# arcs. Each corner therefore gets a late view with the latest
+# clock-to-output, for setup, and an early view with the earliest, for hold,
+# which the top reads with read_liberty -max and -min. The late view alone
+# would read hold at the top up to 215 ps optimistic (reg_ack at FF).
 set file [open $raw r]
 set lines [split [read $file] \n]
 close $file
@@ -113,9 +119,11 @@ foreach load $loads {
   read_spef $spef
   foreach port $outputs {
     set name [get_full_name $port]
-    foreach edge {rise fall} {
-      dict set delays [list $name cell_$edge $load] [flat_output $name max $edge]
-      dict set delays [list $name ${edge}_transition $load] [get_property $port slew_max_$edge]
+    foreach delay {max min} {
+      foreach edge {rise fall} {
+        dict set delays [list $delay $name cell_$edge $load] [flat_output $name $delay $edge]
+        dict set delays [list $delay $name ${edge}_transition $load] [get_property $port slew_${delay}_$edge]
+      }
     }
   }
 }
@@ -127,59 +135,72 @@ proc table_line {line values} {
   return $line
 }
 
-set written {}
-set index {}
-set pin ""
-set direction ""
-set type ""
-set table ""
-set replaced 0
-foreach line $lines {
-  if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
-    set direction ""
-    set type ""
-  }
-  if {[regexp {^\s*bus\s*\(} $line]} {
-    set pin ""
-    set direction ""
-  }
-  regexp {^\s*direction\s*:\s*(\w+)} $line -> direction
-  regexp {^\s*timing_type\s*:\s*"?([^";]+)"?\s*;} $line -> type
-  regexp {^\s*(\w+)\s*\(\s*\w*\s*\)\s*\{} $line -> table
-  if {[regexp {^\s*index_1\s*\(\s*"([^"]*)"} $line -> index]} {
-    set index [split [string map {" " ""} $index] ,]
-  }
-  if {$direction eq "output" && [regexp {^(\s*capacitance\s*:\s*)[-0-9.eE]+;} $line -> head]} {
-    set line "${head}0.0000;"
-  } elseif {[regexp {^\s*values\s*\(} $line]} {
-    set edge [expr {[string match rise* $table] || $table eq "cell_rise" ? "rise" : "fall"}]
-    switch -- $type {
-      rising_edge {
-        set values [lmap load $index {dict get $delays [list $pin $table $load]}]
-      }
-      setup_rising - hold_rising {
-        set values [flat_input $pin [string map {_rising ""} $type] $edge]
-      }
-      max_clock_tree_path - min_clock_tree_path {
-        regexp {values\s*\(\s*"([^"]*)"} $line -> value
-        set values [expr {$value * [dict get {max_clock_tree_path 1.05 min_clock_tree_path 0.95} $type]}]
-      }
-      default {
-        utl::error FLW 955 "views: arc $type of $pin has no rule"
-      }
+proc write_model {lines delay library path} {
+  set written {}
+  set index {}
+  set pin ""
+  set direction ""
+  set type ""
+  set table ""
+  set replaced 0
+  foreach line $lines {
+    if {[regexp {^(\s*library\s*\(\s*"?)[^")]+("?\s*\).*)$} $line -> head tail]} {
+      set line $head$library$tail
     }
-    if {[lsearch -exact $values ""] >= 0 || $values eq ""} {
-      utl::error FLW 956 "views: $pin $type $table has an arc that the routed block does not time"
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+      set direction ""
+      set type ""
     }
-    set line [table_line $line $values]
-    incr replaced
+    if {[regexp {^\s*bus\s*\(} $line]} {
+      set pin ""
+      set direction ""
+    }
+    regexp {^\s*direction\s*:\s*(\w+)} $line -> direction
+    regexp {^\s*timing_type\s*:\s*"?([^";]+)"?\s*;} $line -> type
+    regexp {^\s*(\w+)\s*\(\s*\w*\s*\)\s*\{} $line -> table
+    if {[regexp {^\s*index_1\s*\(\s*"([^"]*)"} $line -> index]} {
+      set index [split [string map {" " ""} $index] ,]
+    }
+    if {$direction eq "output" && [regexp {^(\s*capacitance\s*:\s*)[-0-9.eE]+;} $line -> head]} {
+      set line "${head}0.0000;"
+    } elseif {[regexp {^\s*values\s*\(} $line]} {
+      set edge [expr {[string match rise* $table] || $table eq "cell_rise" ? "rise" : "fall"}]
+      switch -- $type {
+        rising_edge {
+          set values [lmap load $index {dict get $::delays [list $delay $pin $table $load]}]
+        }
+        setup_rising - hold_rising {
+          set values [flat_input $pin [string map {_rising ""} $type] $edge]
+        }
+        max_clock_tree_path - min_clock_tree_path {
+          regexp {values\s*\(\s*"([^"]*)"} $line -> value
+          set values [expr {$value * [dict get {max_clock_tree_path 1.05 min_clock_tree_path 0.95} $type]}]
+        }
+        default {
+          utl::error FLW 955 "views: arc $type of $pin has no rule"
+        }
+      }
+      if {[lsearch -exact $values ""] >= 0 || $values eq ""} {
+        utl::error FLW 956 "views: $pin $type $table has an arc that the routed block does not time"
+      }
+      set line [table_line $line $values]
+      incr replaced
+    }
+    lappend written $line
   }
-  lappend written $line
+
+  set file [open $path w]
+  puts -nonewline $file [join $written \n]
+  close $file
+  return $replaced
 }
 
-set lib $out/gismondine_cr_$corner.lib
-set file [open $lib w]
-puts -nonewline $file [join $written \n]
-close $file
-mark_generated $lib "[dict get {slow SS fast FF} $corner] timing model"
-utl::info FLW 952 "views: timing model at the $corner corner written, $replaced tables from the routed block"
+# Late and early views
+set name [dict get {slow SS fast FF} $corner]
+foreach delay {max min} suffix {"" _early} role {late early} {
+  set library gismondine_cr_$corner$suffix
+  set lib $out/$library.lib
+  set replaced [write_model $lines $delay $library $lib]
+  mark_generated $lib "$name timing model, $role clock-to-output"
+  utl::info FLW 952 "views: $role timing model at the $corner corner written, $replaced tables from the routed block"
+}

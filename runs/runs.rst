@@ -38,4 +38,5 @@ database. Run 11 is release 1.0.1, ``make signoff`` from a clean checkout of
 commit 9185472 at eight threads; its final DEF and synthesized netlist equal
 run 10's line for line, apart from their date lines. The ECO demonstration
 on run 10's database (run record of run 11) is not a row, since it is no
-build of the release.
+build of the release. Run 12 rewrote only the timing views, with an early
+view per corner, from run 11's layout, so it has no row either.

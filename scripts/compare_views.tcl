@@ -1,9 +1,10 @@
 # ============================================================================
 # compare_views.tcl : block timing model against the routed block's timing
 # ============================================================================
-# Usage: ODB=DATABASE SPEF=FILE LIB=MODEL CORNER=slow|fast
+# Usage: ODB=DATABASE SPEF=FILE LIB=MODEL CORNER=slow|fast DELAY=max|min
 #        openroad -no_splash -no_init -exit scripts/compare_views.tcl
-# One corner a session, as the model was written.
+# One corner a session, as the model was written. DELAY names the view's
+# clock-to-output, the latest (max) or the earliest (min).
 
 # A model arc may differ from the routed block's figure by 5 ps, under the
 # 8 ps of hold uncertainty on every clock, so that an error within it stays
@@ -13,7 +14,7 @@
 set tolerance 5.0
 set load      10.0
 
-foreach name {ODB SPEF LIB CORNER} {
+foreach name {ODB SPEF LIB CORNER DELAY} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL: $name is not set"
     puts "COMPARE VIEWS FAIL"
@@ -28,6 +29,13 @@ foreach name {ODB SPEF LIB} {
   }
 }
 set corner $::env(CORNER)
+set delay  $::env(DELAY)
+if {$delay ni {max min}} {
+  puts "FAIL: DELAY is $delay, not max or min"
+  puts "COMPARE VIEWS FAIL"
+  exit 1
+}
+set other [dict get {max min min max} $delay]
 
 # ----------------------------------------------------------------------------
 # Model arcs
@@ -123,7 +131,7 @@ proc flat_figure {pin type edge} {
   switch -- $type {
     setup_rising { return [flat_input $pin setup $edge] }
     hold_rising  { return [flat_input $pin hold $edge] }
-    rising_edge  { return [flat_output $pin max $edge] }
+    rising_edge  { return [flat_output $pin $::delay $edge] }
   }
   return ""
 }
@@ -133,11 +141,11 @@ dict for {key value} $model {
   if {[lindex $key 2] in {setup_rising hold_rising rising_edge}} { lappend timed $key }
 }
 set signoff [dict create]
-set earliest [dict create]
+set opposite [dict create]
 foreach key $timed {
   lassign $key pin clock type edge
   dict set signoff $key [flat_figure $pin $type $edge]
-  if {$type eq "rising_edge"} { dict set earliest $key [flat_output $pin min $edge] }
+  if {$type eq "rising_edge"} { dict set opposite $key [flat_output $pin $other $edge] }
 }
 
 # Every port the routed block times in mission mode has its arc
@@ -188,8 +196,8 @@ foreach key $timed {
       $pin $check $edge $difference $tolerance]
     set failed 1
   }
-  set early [expr {$type eq "rising_edge" ? [dict get $earliest $key] : ""}]
-  lappend rows [list $pin $clock $check $edge $value $flat $plain $early]
+  set far [expr {$type eq "rising_edge" ? [dict get $opposite $key] : ""}]
+  lappend rows [list $pin $clock $check $edge $value $flat $plain $far]
 
   set slot [list [lindex [split $pin {_[}] 0] $check]
   if {![dict exists $worst $slot] || abs($difference) > abs([dict get $worst $slot])} {
@@ -201,14 +209,15 @@ foreach key $timed {
 # Tables
 # ----------------------------------------------------------------------------
 # Figures in ps. The nominal column is the block without derates, and the
-# earliest change is the block's own, which the model does not carry.
+# last column is the output's change at the other extreme, which the
+# companion view carries.
 puts ""
 puts [format "%-18s %-8s %-16s %-5s %8s %9s %8s %9s" \
-  port clock check edge model sign-off nominal earliest]
+  port clock check edge model sign-off nominal [dict get {max latest min earliest} $other]]
 foreach row [lsort -dictionary -index 0 $rows] {
-  lassign $row pin clock check edge value flat plain early
+  lassign $row pin clock check edge value flat plain far
   puts [format "%-18s %-8s %-16s %-5s %8.1f %9.1f %8.1f %9s" $pin $clock $check $edge \
-    $value $flat $plain [expr {$early eq "" ? "" : [format %.1f $early]}]]
+    $value $flat $plain [expr {$far eq "" ? "" : [format %.1f $far]}]]
 }
 
 puts ""
@@ -217,8 +226,8 @@ foreach slot [lsort [dict keys $worst]] {
   puts [format "%-10s %-16s %+18.1f" {*}$slot [dict get $worst $slot]]
 }
 puts ""
-puts [format "compare_views %s: %d model arcs against the routed block, tolerance %.1f ps" \
-  $corner [llength $timed] $tolerance]
+puts [format "compare_views %s %s: %d model arcs against the routed block, tolerance %.1f ps" \
+  $corner [dict get {max late min early} $delay] [llength $timed] $tolerance]
 
 if {$failed} {
   puts "COMPARE VIEWS FAIL"

@@ -135,19 +135,28 @@ step crossing-skew "scripts/crossing_skew.sh"
 # Hand-off views
 # ----------------------------------------------------------------------------
 step views "for file in gismondine_cr.gds gismondine_cr.lef gismondine_cr.v gismondine_cr_slow.spef \
-  gismondine_cr_fast.spef gismondine_cr_slow.lib gismondine_cr_fast.lib gismondine_cr_func.sdc gismondine_cr_shift.sdc \
+  gismondine_cr_fast.spef gismondine_cr_slow.lib gismondine_cr_fast.lib gismondine_cr_slow_early.lib \
+  gismondine_cr_fast_early.lib gismondine_cr_func.sdc gismondine_cr_shift.sdc \
   gismondine_cr_capture.sdc; do test -s $work/views/\$file || { echo missing \$file; exit 1; }; done"
 
-# Each corner's timing view against the routed block
+# Each corner's late and early timing views against the routed block
 for corner in slow fast; do
   step "compare-views-$corner" "ODB=$final SPEF=$work/views/gismondine_cr_$corner.spef \
-    LIB=$work/views/gismondine_cr_$corner.lib CORNER=$corner openroad_run scripts/compare_views.tcl"
+    LIB=$work/views/gismondine_cr_$corner.lib CORNER=$corner DELAY=max openroad_run scripts/compare_views.tcl"
+  step "compare-views-${corner}-early" "ODB=$final SPEF=$work/views/gismondine_cr_$corner.spef \
+    LIB=$work/views/gismondine_cr_${corner}_early.lib CORNER=$corner DELAY=min openroad_run scripts/compare_views.tcl"
 done
 step compare-views-fault "mkdir -p build/model_fault && LIB=$work/views/gismondine_cr_slow.lib \
   FAULTY=build/model_fault/gismondine_cr_slow.lib tclsh tests/cases/model_fault.tcl && \
   must_fail_with 'FAIL scan_out[0] clock to output rise against sign-off timing' ODB=$final \
-    SPEF=$work/views/gismondine_cr_slow.spef LIB=build/model_fault/gismondine_cr_slow.lib CORNER=slow \
+    SPEF=$work/views/gismondine_cr_slow.spef LIB=build/model_fault/gismondine_cr_slow.lib CORNER=slow DELAY=max \
     openroad_run scripts/compare_views.tcl"
+
+# The late view in place of the early one, as a top that reads one view a
+# corner would time hold
+step compare-views-early-fault "must_fail_with 'FAIL reg_ack clock to output rise against sign-off timing' ODB=$final \
+  SPEF=$work/views/gismondine_cr_fast.spef LIB=$work/views/gismondine_cr_fast.lib CORNER=fast DELAY=min \
+  openroad_run scripts/compare_views.tcl"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -62,7 +62,7 @@ catches mutant 96.
 | coverage | 90% of lines and branches | 99.86% and 99.39% | 11, sign-off |
 | mutants | sign-off's bars | 27 of 30 and 19 of 20 caught; 16, 29 and 95 proved to change no port, 6 legal under the interface specification | c023726, sign-off; `make proofs` |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable (the record written, equal to run 10's) | 11 |
-| timing views | within 5 ps of the routed block at SS and FF | worst 0.4 ps at SS, 0.2 ps at FF, 350 arcs each (release 1.0: 98.8 ps) | 11, `make compare-views` |
+| timing views | within 5 ps of the routed block at SS and FF | late views worst 0.4 ps at SS, 0.2 ps at FF (run 11; release 1.0: 98.8 ps); early views 0.4 and 0.1 ps (run 12); 350 arcs each | 11 and 12, `make compare-views` |
 
 ## ECO
 
@@ -121,9 +121,9 @@ needs SymbiYosys with Yices.
 | `make test` | CI: model tests, sign-off of lock, design, bench, coverage and mutants, flow through global placement, early sign-off, floorplan and scan checks, own checks with their fault cases |
 | `make place` | synthesis, floorplan, grid, scan, placement into `build/gismondine_cr/` |
 | `make cts route eco final` | clock trees, routing, timing repair on the routed database, GDS |
-| `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF and a Liberty view per corner (each corner in a session of its own) and the SDC of each mode |
+| `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF, a late and an early Liberty view per corner (each corner in a session of its own) and the SDC of each mode |
 | `make refresh-views` | copies the LEF, Liberty and SDC views of the last `make views` into `views/`, which sign-off compares with a fresh build |
-| `make compare-views` | each corner's Liberty view beside the routed block's own timing, failing beyond 5 ps |
+| `make compare-views` | each corner's late and early Liberty views beside the routed block's own timing, failing beyond 5 ps |
 | `make proofs` | SymbiYosys proofs that mutants 16, 29 and 95 change no port, with controls that must fail |
 | `make compare-wires` | after an ECO, fails if any net that the ECO did not touch has moved |
 | `make pictures` | layout pictures of the placed and routed block, cells by unit, the global-route congestion map and sign-off's drop map of each rail, under `runs/` |

@@ -151,6 +151,18 @@ model's own tests (``model/test_model.py``) and of the project's scripts.
        2.1). No RTL change.
      - compare-views at SS and FF in ``make signoff`` (worst 0.4 ps), with
        a fault case 6 ps short; run 11
+   * - G3
+     - Found in the comparison's own log of run 11, not by the review: the
+       Liberty views carried only the latest clock-to-output, so a top's
+       hold check would read every output 28.5 to 214.6 ps later than the
+       block drives it at FF (reg_ack the most).
+     - serious
+     - flow/handoff.tcl writes an early view per corner with the earliest
+       clock-to-output, which the top reads with read_liberty -min
+       (integration notes, section 2.1). No RTL change.
+     - compare-views of the four views in ``make signoff`` (worst 0.4 ps),
+       with a fault case that checks the late view as an early one and
+       fails by 214.5 ps; run 12
 
 2 Items left to the implementation
 ==================================

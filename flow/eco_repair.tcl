@@ -109,9 +109,17 @@ if {[info exists ::env(ECO_CHECK)]} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Each pass edits the netlist, legalizes the new and resized cells, routes
+# the changed nets and extracts the block again. The first pass runs
+# repair_timing. A net that repair_timing reconnects without a change keeps
+# no wire, and its estimated parasitics then read slower than its routed
+# ones: on run 10 at 8 ps of hold margin, _001188_ read 5.51 fF in place of
+# 3.47 fF, so its register-file endpoint read +13.06 ps and kept +4.95 ps
+# once its wires were back. So each later pass times the extracted block and
+# puts a buffer ahead of every hold endpoint still under the margin, or runs
+# repair_timing again on the setup misses.
 set start [clock seconds]
-set route_base $::env(WORK)/eco_${corner}_route
-remove_fillers
+set repair_passes 3
 
 proc net_pins {net} {
   set pins [lmap bterm [$net getBTerms] { $bterm getName }]
@@ -121,78 +129,12 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# State before the repair
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set wired {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} { dict set wired [$net getName] [net_pins $net] }
-}
-write_def $route_base.before.def
-
-set_global_routing_layer_adjustment M2-M7 0.25
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
-
-if {[dict get $after_swaps slew] > 0 || [dict get $after_swaps cap] > 0} { repair_design }
-if {$corner eq "fast"} {
-  repair_timing -hold -hold_margin $hold_margin
-} else {
-  repair_timing -setup -setup_margin 0
-}
-
 # Only new and resized cells move in legalization
 proc unchanged {inst} {
   set name [$inst getName]
   return [expr {[dict exists $::places $name] &&
                 [dict get $::places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
 }
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || ![unchanged $inst]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-
-# Nets to reroute
-set touched {}
-set added 0
-set changed 0
-foreach inst [$block getInsts] {
-  if {[unchanged $inst]} continue
-  if {[dict exists $places [$inst getName]]} { incr changed } else { incr added }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-  }
-}
-
-# A net can leave the repair with its old pins but without wires: on run 10
-# at 8 ps of hold margin, _001188_ came out so, its pins in a new order.
-# Such a net gets its old wires back; one whose pins changed is rerouted.
-set restored {}
-dict for {name pins} $wired {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [dict exists $touched $name]} continue
-  if {[net_pins $net] ne $pins} {
-    dict set touched $name $net
-  } elseif {[$net getWire] eq "NULL"} {
-    dict set restored $name $net
-  }
-}
-
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental -allow_congestion
-utl::info FLW 961 "eco: $added cells added, $changed resized or moved, [dict size $touched] nets to reroute,\
- [dict size $restored] to restore"
 
 # ----------------------------------------------------------------------------
 # Wires from DEF
@@ -259,129 +201,231 @@ proc splice_wires {def_file nets} {
   return $missing
 }
 
-set missing [splice_wires $route_base.before.def $restored]
-if {[llength $missing]} { error "eco: no old wires for [join $missing]" }
+for {set repair_pass 1} {$repair_pass <= $repair_passes} {incr repair_pass} {
+  set route_base $::env(WORK)/eco_${corner}_pass$repair_pass
+  remove_fillers
 
-# ----------------------------------------------------------------------------
-# Routing of the changed nets
-# ----------------------------------------------------------------------------
-# The router does not hold routed wires to corner spacing against special
-# wires: on run 10 it left an M3 corner of a changed net 18 nm from a held
-# one, which sign-off's check found. So each result is checked with all nets
-# as they are, and each violation on a changed net becomes a keep-out for
-# the next round. The check runs in a session of its own because a second
-# check_drc in one session still sees the wires of the first.
-set rerouted 0
-set violations 0
-if {[dict size $touched]} {
-  set file [open $route_base.guides w]
-  set xs {}
-  set ys {}
+  # State before the pass
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set wired {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { dict set wired [$net getName] [net_pins $net] }
+  }
+  write_def $route_base.before.def
+
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  global_route -start_incremental
+
+  if {$repair_pass == 1 && ([dict get $after_swaps slew] > 0 || [dict get $after_swaps cap] > 0)} { repair_design }
+  if {$corner eq "slow"} {
+    repair_timing -setup -setup_margin 0
+  } elseif {$repair_pass == 1} {
+    repair_timing -hold -hold_margin $hold_margin
+  } else {
+    # A buffer ahead of the endpoints under the margin, one per net, placed
+    # at their pins. BUFx2 in RVT is the cell that repair_timing chose.
+    set cell [get_lib_cells */BUFx2_ASAP7_75t_R]
+    set loads {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                        -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property [lindex [get_property $path_end points] end] pin]
+      if {[sta::sta_to_db_pin $pin] eq "NULL"} {
+        utl::warn FLW 970 "eco: hold endpoint [get_full_name $pin] is a port and gets no buffer"
+        continue
+      }
+      dict set loads [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin] $pin
+    }
+    dict for {name pins} $loads {
+      set boxes [lmap pin [dict values $pins] { [sta::sta_to_db_pin $pin] getBBox }]
+      set x [$block dbuToMicrons [expr {([tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] +
+                                         [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]) / 2}]]
+      set y [$block dbuToMicrons [expr {([tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] +
+                                         [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]) / 2}]]
+      insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins [dict values $pins] \
+        -location [list $x $y] -buffer_name eco_hold -net_name eco_hold_net
+    }
+    utl::info FLW 968 "eco: pass $repair_pass, a hold buffer ahead of the endpoints of [dict size $loads] nets"
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![unchanged $inst]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  # Nets to reroute
+  set touched {}
+  set added 0
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {[unchanged $inst]} continue
+    if {[dict exists $places [$inst getName]]} { incr changed } else { incr added }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
+    }
+  }
+
+  # A net that comes out of the edit with its old pins, in any order, gets its
+  # old wires back; one whose pins changed is rerouted
+  set restored {}
+  dict for {name pins} $wired {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $touched $name]} continue
+    if {[net_pins $net] ne $pins} {
+      dict set touched $name $net
+    } elseif {[$net getWire] eq "NULL"} {
+      dict set restored $name $net
+    }
+  }
+
   dict for {name net} $touched {
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
-      set via_layer [$guide getViaLayer]
-      puts $file [list $name [[$guide getLayer] getName] [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  close $file
-  write_def $route_base.def
-  file delete $route_base.keepouts
+  global_route -end_incremental -allow_congestion
+  utl::info FLW 961 "eco: pass $repair_pass, $added cells added, $changed resized or moved, [dict size $touched] nets to reroute,\
+   [dict size $restored] to restore"
 
-  set lefs {}
-  foreach name [list [[$db getTech] getName] {*}[lmap lib [$db getLibs] { $lib getName }]] {
-    lappend lefs $::env(FLOW_HOME)/platforms/asap7/lef/$name.lef
-  }
-  set margin [$block micronsToDbu 1]
-  set check_box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-                      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
-  set keepout [$block micronsToDbu 0.05]
+  set missing [splice_wires $route_base.before.def $restored]
+  if {[llength $missing]} { error "eco: no old wires for [join $missing]" }
 
-  for {set round 1} {1} {incr round} {
-    # Routing session
+  # ----------------------------------------------------------------------------
+  # Routing of the changed nets
+  # ----------------------------------------------------------------------------
+  # The router does not hold routed wires to corner spacing against special
+  # wires: on run 10 it left an M3 corner of a changed net 18 nm from a held
+  # one, which sign-off's check found. So each result is checked with all nets
+  # as they are, and each violation on a changed net becomes a keep-out for
+  # the next round. The check runs in a session of its own because a second
+  # check_drc in one session still sees the wires of the first.
+  set rerouted 0
+  set violations 0
+  if {[dict size $touched]} {
+    set file [open $route_base.guides w]
+    set xs {}
+    set ys {}
     dict for {name net} $touched {
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    if {[catch {exec env ECO_ROUTE=$route_base ECO_LEFS=$lefs \
-                  openroad -no_splash -no_init -threads [ord::thread_count] -exit [info script] \
-                  >& $route_base.$round.log}]} {
-      error "eco: the routing session failed, see $route_base.$round.log"
-    }
-    set file [open $route_base.$round.log]
-    set passes [regexp -all -inline {Number of violations = \d+} [read $file]]
-    close $file
-    utl::info FLW 963 "eco: round $round, router violations by pass: [lmap pass $passes { lindex $pass end }]"
-
-    # Splice, where a net of one pin has no route
-    set missing [splice_wires $route_base.routed.def $touched]
-    foreach name $missing {
-      set net [dict get $touched $name]
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { error "eco: $name came back unrouted" }
-    }
-    set rerouted [expr {[dict size $touched] - [llength $missing]}]
-
-    # Check session
-    write_db $route_base.check.odb
-    if {[catch {exec env ECO_CHECK=$route_base ECO_BOX=$check_box \
-                  openroad -no_splash -no_init -threads [ord::thread_count] -exit [info script] \
-                  >& $route_base.$round.check.log}]} {
-      error "eco: the check session failed, see $route_base.$round.check.log"
-    }
-    file rename -force $route_base.check.rpt $route_base.$round.check.rpt
-    set file [open $route_base.$round.check.rpt]
-    set report [read $file]
-    close $file
-    set found {}
-    foreach {-> sources x1 y1 x2 y2 layer} [regexp -all -inline \
-        {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $report] {
-      foreach source $sources {
-        if {[dict exists $touched [string range $source 4 end]]} {
-          lappend found [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] { $block micronsToDbu $value }]]
-          break
-        }
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+        set via_layer [$guide getViaLayer]
+        puts $file [list $name [[$guide getLayer] getName] [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+          [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
       }
     }
-    set violations [llength $found]
-    utl::info FLW 967 "eco: round $round, $violations violations on changed nets"
-    if {$violations == 0 || $round == 3} break
-
-    # Keep-outs stay off M1 and V1, where they would cover cell pins
-    set file [open $route_base.keepouts a]
-    foreach marker $found {
-      lassign $marker layer x1 y1 x2 y2
-      if {$layer in {M1 V1}} continue
-      puts $file [list $layer [expr {$x1 - $keepout}] [expr {$y1 - $keepout}] [expr {$x2 + $keepout}] [expr {$y2 + $keepout}]]
-    }
     close $file
+    write_def $route_base.def
+    file delete $route_base.keepouts
+
+    set lefs {}
+    foreach name [list [[$db getTech] getName] {*}[lmap lib [$db getLibs] { $lib getName }]] {
+      lappend lefs $::env(FLOW_HOME)/platforms/asap7/lef/$name.lef
+    }
+    set margin [$block micronsToDbu 1]
+    set check_box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+                        [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    set keepout [$block micronsToDbu 0.05]
+
+    for {set round 1} {1} {incr round} {
+      # Routing session
+      dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+      if {[catch {exec env ECO_ROUTE=$route_base ECO_LEFS=$lefs \
+                    openroad -no_splash -no_init -threads [ord::thread_count] -exit [info script] \
+                    >& $route_base.$round.log}]} {
+        error "eco: the routing session failed, see $route_base.$round.log"
+      }
+      set file [open $route_base.$round.log]
+      set iterations [regexp -all -inline {Number of violations = \d+} [read $file]]
+      close $file
+      utl::info FLW 963 "eco: pass $repair_pass, round $round, router violations by iteration: [lmap iteration $iterations { lindex $iteration end }]"
+
+      # Splice, where a net of one pin has no route
+      set missing [splice_wires $route_base.routed.def $touched]
+      foreach name $missing {
+        set net [dict get $touched $name]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { error "eco: $name came back unrouted" }
+      }
+      set rerouted [expr {[dict size $touched] - [llength $missing]}]
+
+      # Check session
+      write_db $route_base.check.odb
+      if {[catch {exec env ECO_CHECK=$route_base ECO_BOX=$check_box \
+                    openroad -no_splash -no_init -threads [ord::thread_count] -exit [info script] \
+                    >& $route_base.$round.check.log}]} {
+        error "eco: the check session failed, see $route_base.$round.check.log"
+      }
+      file rename -force $route_base.check.rpt $route_base.$round.check.rpt
+      set file [open $route_base.$round.check.rpt]
+      set report [read $file]
+      close $file
+      set found {}
+      foreach {-> sources x1 y1 x2 y2 layer} [regexp -all -inline \
+          {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $report] {
+        foreach source $sources {
+          if {[dict exists $touched [string range $source 4 end]]} {
+            lappend found [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] { $block micronsToDbu $value }]]
+            break
+          }
+        }
+      }
+      set violations [llength $found]
+      utl::info FLW 967 "eco: pass $repair_pass, round $round, $violations violations on changed nets"
+      if {$violations == 0 || $round == 3} break
+
+      # Keep-outs stay off M1 and V1, where they would cover cell pins
+      set file [open $route_base.keepouts a]
+      foreach marker $found {
+        lassign $marker layer x1 y1 x2 y2
+        if {$layer in {M1 V1}} continue
+        puts $file [list $layer [expr {$x1 - $keepout}] [expr {$y1 - $keepout}] [expr {$x2 + $keepout}] [expr {$y2 + $keepout}]]
+      }
+      close $file
+    }
+    file delete $route_base.check.odb
   }
-  file delete $route_base.check.odb
-}
 
-# ----------------------------------------------------------------------------
-# Fill and supplies
-# ----------------------------------------------------------------------------
-# The routing stage's list in its order, so that untouched gaps fill as
-# before.
-set fill_masters {}
-foreach flavour {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_masters ${cell}_ASAP7_75t_$flavour
+  # ----------------------------------------------------------------------------
+  # Fill and supplies
+  # ----------------------------------------------------------------------------
+  # The routing stage's list in its order, so that untouched gaps fill as
+  # before.
+  set fill_masters {}
+  foreach flavour {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fill_masters ${cell}_ASAP7_75t_$flavour
+    }
   }
+  filler_placement $fill_masters
+  global_connect
+
+  set antennas [check_antennas -report_file $::env(WORK)/eco_${corner}_antennas.rpt]
+  utl::info FLW 962 [format "eco: pass %d, %d nets rerouted in %d s, %d routing violations, %d antenna violations" \
+    $repair_pass $rerouted [expr {[clock seconds] - $start}] $violations $antennas]
+
+  # Extraction in a session of its own, which keeps the router's patches in
+  # this one for the next pass
+  write_db $database
+  if {[catch {exec env EXTRACT=1 openroad -no_splash -no_init -threads [ord::thread_count] -exit \
+                flow/eco.tcl >& $route_base.extract.log}]} {
+    error "eco: the extraction session failed, see $route_base.extract.log"
+  }
+  read_spef $spef
+  set after [timing_summary "after pass $repair_pass"]
+  if {$corner eq "fast" ? [dict get $after hold] >= $hold_margin : [dict get $after setup] >= 0} break
 }
-filler_placement $fill_masters
-global_connect
-
-set antennas [check_antennas -report_file $::env(WORK)/eco_${corner}_antennas.rpt]
-utl::info FLW 962 [format "eco: %d nets rerouted in %d s, %d routing violations, %d antenna violations" \
-  $rerouted [expr {[clock seconds] - $start}] $violations $antennas]
-
-write_db $database
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-write_spef $spef
-read_spef $spef
-timing_summary after
+if {$corner eq "fast" ? [dict get $after hold] < $hold_margin : [dict get $after setup] < 0} {
+  utl::warn FLW 969 "eco: the $corner corner still misses its target after $repair_passes passes"
+}

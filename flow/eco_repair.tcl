@@ -234,7 +234,7 @@ for {set repair_pass 1} {$repair_pass <= $repair_passes} {incr repair_pass} {
                         -group_path_count 1000 -endpoint_path_count 1] {
       set pin [get_property [lindex [get_property $path_end points] end] pin]
       if {[sta::sta_to_db_pin $pin] eq "NULL"} {
-        utl::warn FLW 970 "eco: hold endpoint [get_full_name $pin] is a port and gets no buffer"
+        utl::warn FLW 975 "eco: hold endpoint [get_full_name $pin] is a port and gets no buffer"
         continue
       }
       dict set loads [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin] $pin
@@ -248,7 +248,7 @@ for {set repair_pass 1} {$repair_pass <= $repair_passes} {incr repair_pass} {
       insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins [dict values $pins] \
         -location [list $x $y] -buffer_name eco_hold -net_name eco_hold_net
     }
-    utl::info FLW 968 "eco: pass $repair_pass, a hold buffer ahead of the endpoints of [dict size $loads] nets"
+    utl::info FLW 968 "eco: pass $repair_pass, hold buffers added ahead of net endpoints: [dict size $loads]"
   }
 
   set locked {}

@@ -248,7 +248,7 @@ for {set chain 0} {[$block findInst scan_in_buffer_$chain] ne "NULL"} {incr chai
     lappend flops $next
     set next [chain_successor [[$next findITerm QN] getNet]]
   }
-  if {$next eq ""} { utl::error FLW 924 "scan: chain $chain does not reach its scan_out buffer" }
+  if {$next eq ""} { utl::error FLW 973 "scan: chain $chain does not reach its scan_out buffer" }
   set tail_buffer $next
 
   set leaf_order {}
@@ -267,7 +267,7 @@ for {set chain 0} {[$block findInst scan_in_buffer_$chain] ne "NULL"} {incr chai
     set previous [[$inst findITerm QN] getNet]
   }
   [$tail_buffer findITerm A] connect $previous
-  utl::info FLW 925 "scan: chain $chain restitched over [dict size $leaf_order] clock leaves, [llength $ordered] flops"
+  utl::info FLW 974 "scan: chain $chain restitched over [dict size $leaf_order] clock leaves, [llength $ordered] flops"
 }
 if {$chain == 0} { utl::error FLW 926 "scan: no chain found behind scan_in_buffer_0" }
 

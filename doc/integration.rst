@@ -119,7 +119,8 @@ sign-off's timing by more than 5 ps. A late view's clock-to-output is held
 to the latest arrival and an early view's to the earliest. The table gives
 the largest difference per port group, model less block, for the views of
 release 1.0 (run 10), the late views of release 1.0.1 (run 11) and the
-early views (run 12). A negative figure is optimistic for setup at the top,
+early views (run 12); release 1.0.2 (run 13) rebuilt all four views byte
+for byte. A negative figure is optimistic for setup at the top,
 and for an early view's clock-to-output a positive one is optimistic for
 hold.
 
@@ -548,10 +549,8 @@ drawn from sign-off's ir check with the bumps as sources.
 The table gives what stands open and what it means for the top.
 
 ========================  ==============================================  ==============================================
-item                      figure (runs 10 and 11)                         effect at the top
+item                      figure (runs 10, 11 and 13)                     effect at the top
 ========================  ==============================================  ==============================================
-ECO repair by new cells   on a planted 8 ps hold margin, one endpoint     none for a delivered layout; a late repair
-                          kept +4.95 ps (run 10's database)               may leave a path short of its margin
 cell count                68,166 synthesized and 66,727 routed against    none, the outline of section 3 is fixed
                           about 50,000 planned, with six lanes
 ========================  ==============================================  ==============================================
@@ -559,11 +558,12 @@ cell count                68,166 synthesized and 66,727 routed against    none, 
 11 Open items
 =============
 
-The repair of timing by new or resized cells now routes only the changed
-nets and reaches a layout that passes sign-off's drc, lvs, routing and
-timing checks. On run 10's database with a planted hold margin of 8 ps it
-added 7 buffers and rerouted 14 nets, and one endpoint kept +4.95 ps because
-the repair's change on its net came back undone (run record of run 11).
+The repair of timing by new or resized cells routes only the changed nets,
+in up to three passes, and reaches a layout that passes the whole sign-off.
+On run 13's routed database with a planted hold margin of 8 ps it added 8
+buffers in two passes, rerouted 16 nets, moved no other net and held +8.0 ps
+of hold at FF (run record of run 13). A late repair on the delivered layout
+changes its timing, so the top needs the views written from its result.
 
 The frozen RTL synthesizes to 68,166 cells with six lanes, the fewest the
 block specification accepts (section 11), against about 50,000 planned, and

@@ -6,7 +6,48 @@
 Gismondine-CR release notes
 ==============================
 
-1 Release 1.0.1
+1 Release 1.0.2
+===============
+
+Release 1.0.2 is ``make signoff`` run from a clean checkout of commit
+cc0769a with an empty build folder, at the Makefile's eight threads, on a
+newly set up machine (run 13). The RTL, floorplan, power grid and clock
+trees are those of releases 1.0 and 1.0.1, and every stage's figures equal
+run 10's: 65,146 cells placed with +82.9 ps of setup and -10.2 ps of hold
+before the tree, 66,727 cells in the final layout with +37.1 ps of setup at
+SS and +4.9 ps of hold at FF.
+
+Sign-off ends in SIGNOFF PASS with 29 checks passed and five not applicable
+(frozen, antenna, levels, faults, and record, which wrote its 14 figures to
+``runs/signoff.csv`` unchanged). The project's own checks pass all 34
+steps, the late and early views of both corners within 0.4 ps of sign-off's
+timing among them, so ``make signoff`` exits 0. The whole run took 2 h 57
+min on a machine that was also running the ECO demonstration (run record
+of run 13).
+
+The table lists what the release adds to 1.0.1.
+
+==========================  ==============================  ==============================
+item                        release 1.0.1                   release 1.0.2
+==========================  ==============================  ==============================
+timing views                one view per corner, with the   a late and an early view per
+                            latest clock-to-output; hold    corner, for read_liberty -max
+                            at the top up to 215 ps         and -min; all four within
+                            optimistic                      0.4 ps of sign-off's timing
+ECO repair by new cells,    one pass; one endpoint kept     two passes; every endpoint
+planted 8 ps hold margin    +4.95 ps                        +8.0 ps or more; SIGNOFF PASS
+own final checks            31 steps                        34 steps (early views and
+                                                            their fault case)
+==========================  ==============================  ==============================
+
+The views that a top reads change: each corner now has
+gismondine_cr_<corner>.lib for setup and gismondine_cr_<corner>_early.lib
+for hold (integration notes, section 2.1). The late views equal those of
+1.0.1 apart from their banner line; pins, outline and constraints are
+unchanged. Commit cc0769a also gives three flow messages, whose IDs other
+messages shared, IDs of their own.
+
+2 Release 1.0.1
 ===============
 
 Release 1.0.1 is ``make signoff`` run from a clean checkout of commit
@@ -52,7 +93,7 @@ same netlists. Commit a765572 rewrites the ECO stage's repair by new cells,
 which the release build does not enter (no repair is needed with the margin
 at 0), so the stage's database stays byte-identical to run 10's.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 is the frozen RTL (commit ebf644f) built to GDS by ``make`` from

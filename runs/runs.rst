@@ -20,6 +20,7 @@ run    lanes   stage reached   WNS        TNS   hold WNS   overflow  DRC    area
 09     6       GDS, sign-off   +53.9 ps   0     -0.7 ps    0         0      18,664       70,211  4,853         1 buffer to RVT
 10     6       GDS, sign-off   +37.1 ps   0     +4.9 ps    0         0      18,686       66,727  1,133         none needed
 11     6       GDS, sign-off   +37.1 ps   0     +4.9 ps    0         0      18,686       66,727  1,133         none needed
+13     6       GDS, sign-off   +37.1 ps   0     +4.9 ps    0         0      18,686       66,727  1,133         none needed
 =====  ======  ==============  =========  ====  =========  ========  =====  ===========  ======  ============  ==================
 
 Area is the synthesized area with the 10,216 um2 of macros. Run 00's figures
@@ -39,4 +40,7 @@ commit 9185472 at eight threads; its final DEF and synthesized netlist equal
 run 10's line for line, apart from their date lines. The ECO demonstration
 on run 10's database (run record of run 11) is not a row, since it is no
 build of the release. Run 12 rewrote only the timing views, with an early
-view per corner, from run 11's layout, so it has no row either.
+view per corner, from run 11's layout, so it has no row either. Run 13 is
+release 1.0.2, ``make signoff`` from a clean checkout of commit cc0769a at
+eight threads, whose stage figures equal run 10's; the ECO demonstration on
+a copy of its routed database (run record of run 13) is not a row.

@@ -11,58 +11,59 @@ to timing recovery. It is one flat ASAP7 block, `gismondine_cr`, clocked at
 
 ![routed layout by unit](runs/units.png)
 
-The block is **signed off**. Release 1.0.1 is run 11: `make signoff` from a
-clean checkout of commit 9185472 with an empty build folder, at the Makefile's
-eight threads, built every stage from the frozen RTL, wrote the views and ran
-the whole `signoff run --record`, which ends in SIGNOFF PASS with 29 checks
-passed and five not applicable (frozen, antenna, levels, faults, and record,
-which wrote its 14 figures to `runs/signoff.csv` unchanged). The project's own
-final checks (`scripts/signoff_checks.sh`) then passed all 31 steps, the
-comparison of the timing views with the routed block included, so `make
-signoff` exits 0. It took 4 h 43 min on a machine shared with other runs.
-Every stage's figures equal run 10's (release 1.0), since the RTL, floorplan,
-grid and clock trees are unchanged. The release notes describe both releases.
+The block is **signed off**. Release 1.0.2 is run 13: `make signoff` from a
+clean checkout of commit cc0769a with an empty build folder, at the
+Makefile's eight threads, built every stage from the frozen RTL, wrote the
+views and ran the whole `signoff run --record`, which ends in SIGNOFF PASS
+with 29 checks passed and five not applicable (frozen, antenna, levels,
+faults, and record, which wrote its 14 figures to `runs/signoff.csv`
+unchanged). The project's own final checks (`scripts/signoff_checks.sh`)
+then passed all 34 steps, the comparison of the late and early timing views
+with the routed block included, so `make signoff` exits 0. It took 2 h 57
+min on a machine that was also running the ECO demonstration. Every stage's
+figures equal run 10's (release 1.0), since the RTL, floorplan, grid and
+clock trees are unchanged. The release notes describe the three releases.
 
-The picture shows run 10's routed block (run 11's is the same layout) with the
-cells shaded by unit: eight history macros south-west, the state RAM in the
-centre, the crossing buffer's register file at the north centre and the two
-header-store macros on the east edge, with the correlator lanes west of them.
+The picture shows run 10's routed block (runs 11 and 13 rebuilt it with the
+same figures and views) with the cells shaded by unit: eight history macros
+south-west, the state RAM in the centre, the crossing buffer's register file
+at the north centre and the two header-store macros on the east edge, with
+the correlator lanes west of them.
 
 ## Targets and measured results
 
 Each figure names the run that made it; the runs are recorded under `runs/`.
 Run 10 is the full build of the frozen RTL (commit ebf644f) by `make` from an
 empty build folder, with the flow of commit 1879f96, followed by the whole
-sign-off. Run 11 is `make signoff` from a clean checkout of commit 9185472
-(release 1.0.1); its layout, timing and sign-off figures equal run 10's, and
-its record is `runs/signoff.csv`. The mutant figures come from the sign-off
-of the function checks at commit c023726, whose bench holds the test that
-catches mutant 96.
+sign-off. Runs 11 (release 1.0.1, commit 9185472) and 13 (release 1.0.2,
+commit cc0769a) are `make signoff` from a clean checkout; their layout,
+timing and sign-off figures equal run 10's, and the record is
+`runs/signoff.csv`. The figures below were read off run 13.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | clk_smp 967.68 MHz (1.0334 ns), clk_ch 1.0 GHz | both applied in every mode | 11 |
-| setup, SS with 5% OCV | slack >= 0 | +37.1 ps (func and capture), +512.6 ps (shift) | 11, sign-off |
-| hold, SS, TT and FF | slack >= 0 | +4.9 ps at FF in every mode, +17.8 ps at TT, +28.7 ps at SS | 11, sign-off |
-| skew per domain, controller included | <= 80 ps | clk_smp 61.7 ps (SS) and 52.9 ps (FF), clk_ch 16.0 and 15.7 ps | 11, `scripts/clock_targets.tcl` |
-| insertion delay, controller included | <= 350 ps | clk_smp 326.3 ps, clk_ch 181.7 ps at SS | 11 |
-| clock-pin slew at TT | <= 60 ps | 52.5 ps, none of 8,596 pins over | 11, sign-off |
-| port registers' skew | sign-off's port window | clk_smp 21.4 ps, clk_ch 5.5 ps at SS | 11, sign-off |
-| SLVT share of cells | <= 35% | 5.5% (3,669 of 66,715 cells) | 11, `scripts/targets.tcl` |
-| outline | die at most 38,000 um2, about 2:1 | die 273.46 x 138.73 um (37,938 um2), core 269.41 x 134.46 um, fixed | 11 |
-| starting utilization | 52% | 51.6% for the frozen RTL in the fixed core, 54.4% routed | 11 |
-| routing layers | signals M1 to M7, M8 and M9 power | router checker and DRC clean | 11, sign-off |
-| static IR drop per rail | <= 3% | 1.39% VDD, 1.49% VSS, bumps as sources (run 09: 9.33% and 7.64%) | 11, sign-off |
-| power | reported | 98.4 mW on the workload run, 140.6 mA per rail | 11, sign-off |
-| hold buffers | fixed at their cause | 1,133 (run 09: 4,853) | 10, `scripts/hold_buffers.tcl` |
-| capture pulses | two per controller at its period | 2 and 2, 1.034 ns and 1.000 ns apart, final netlist | 11 |
-| scan | eight chains, each in one domain | 7 x clk_smp (1,063 to 1,067), 1 x clk_ch (1,097), shifted on the final netlist | 11 |
-| throughput | >= 500 samples per kcycle, none lost | 505.2 (workload run, input 1% over nominal) | 11, sign-off |
-| size | about 50,000 cells, 6 to 12 lanes | 68,166 synthesized, 66,727 routed, with 6 lanes (specification section 11) | 11 |
-| coverage | 90% of lines and branches | 99.86% and 99.39% | 11, sign-off |
-| mutants | sign-off's bars | 27 of 30 and 19 of 20 caught; 16, 29 and 95 proved to change no port, 6 legal under the interface specification | c023726, sign-off; `make proofs` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable (the record written, equal to run 10's) | 11 |
-| timing views | within 5 ps of the routed block at SS and FF | late views worst 0.4 ps at SS, 0.2 ps at FF (run 11; release 1.0: 98.8 ps); early views 0.4 and 0.1 ps (run 12); 350 arcs each | 11 and 12, `make compare-views` |
+| clock | clk_smp 967.68 MHz (1.0334 ns), clk_ch 1.0 GHz | both applied in every mode | 13 |
+| setup, SS with 5% OCV | slack >= 0 | +37.1 ps (func and capture), +512.6 ps (shift) | 13, sign-off |
+| hold, SS, TT and FF | slack >= 0 | +4.9 ps at FF in every mode, +17.8 ps at TT, +28.7 ps at SS | 13, sign-off |
+| skew per domain, controller included | <= 80 ps | clk_smp 61.7 ps (SS) and 52.9 ps (FF), clk_ch 16.0 and 15.7 ps | 13, `scripts/clock_targets.tcl` |
+| insertion delay, controller included | <= 350 ps | clk_smp 326.3 ps, clk_ch 181.7 ps at SS | 13 |
+| clock-pin slew at TT | <= 60 ps | 52.5 ps, none of 8,596 pins over | 13, sign-off |
+| port registers' skew | sign-off's port window | clk_smp 21.4 ps, clk_ch 5.5 ps at SS | 13, sign-off |
+| SLVT share of cells | <= 35% | 5.5% (3,669 of 66,715 cells) | 13, `scripts/targets.tcl` |
+| outline | die at most 38,000 um2, about 2:1 | die 273.46 x 138.73 um (37,938 um2), core 269.41 x 134.46 um, fixed | 13 |
+| starting utilization | 52% | 51.6% for the frozen RTL in the fixed core, 54.0% routed (`scripts/targets.tcl`) | 13 |
+| routing layers | signals M1 to M7, M8 and M9 power | router checker and DRC clean | 13, sign-off |
+| static IR drop per rail | <= 3% | 1.39% VDD, 1.49% VSS, bumps as sources (run 09: 9.33% and 7.64%) | 13, sign-off |
+| power | reported | 98.4 mW on the workload run, 140.6 mA per rail | 13, sign-off |
+| hold buffers | fixed at their cause | 1,133 (run 09: 4,853) | 13, `scripts/hold_buffers.tcl` |
+| capture pulses | two per controller at its period | 2 and 2, 1.034 ns and 1.000 ns apart, final netlist | 13 |
+| scan | eight chains, each in one domain | 7 x clk_smp (1,063 to 1,067), 1 x clk_ch (1,097), shifted on the final netlist | 13 |
+| throughput | >= 500 samples per kcycle, none lost | 505.2 (workload run, input 1% over nominal) | 13, sign-off |
+| size | about 50,000 cells, 6 to 12 lanes | 68,166 synthesized, 66,727 routed, with 6 lanes (specification section 11) | 13 |
+| coverage | 90% of lines and branches | 99.86% and 99.39% | 13, sign-off |
+| mutants | sign-off's bars | 27 of 30 and 19 of 20 caught; 16, 29 and 95 proved to change no port, 6 legal under the interface specification | 13, sign-off; `make proofs` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable (the record written, equal to runs 10 and 11) | 13 |
+| timing views | within 5 ps of the routed block at SS and FF | late views worst 0.4 ps at SS, 0.2 ps at FF, early views 0.4 and 0.1 ps, 350 arcs each (release 1.0: 98.8 ps short) | 13, `make compare-views` |
 
 ## ECO
 
@@ -74,15 +75,21 @@ new wire. A miss that they leave is repaired with new or resized cells
 own with every other net held as special wires, checked with all nets
 regular and spliced back, so no other wire moves. After the finishing stage,
 `flow/eco_hold_vt.tcl` times mission mode at FF on the final parasitics and
-swaps the last LVT buffer of any path that misses hold. In runs 10 and 11
+swaps the last LVT buffer of any path that misses hold. In runs 10, 11 and 13
 neither found anything to mend.
 
-On run 10's database with a planted hold margin of 8 ps
-(`make eco final ECO_HOLD_MARGIN=8`), the repair added 7 buffers, rerouted
-14 nets in 9 minutes at 6.7 GB, moved no other net (`make compare-wires`)
-and reached a layout whose drc, lvs, routing and timing pass in sign-off.
-One endpoint kept +4.95 ps, short of the planted margin (see Open). The run
-record is `runs/11_release.rst`.
+The repair runs in up to three passes, each routed and extracted before the
+next is timed, since a net that repair_timing reconnects without a change
+reads slower on estimated parasitics than on its routed wire and hides its
+endpoint from the repair. On run 13's routed database with a planted hold
+margin of 8 ps (`make eco final ECO_HOLD_MARGIN=8`), the first pass added 7
+buffers and rerouted 14 nets, the second put one buffer ahead of the last
+endpoint under the margin and rerouted 2 nets; the stage took 15 min 35 s
+with no process over 4.3 GB. No other net moved (`make compare-wires`), hold
+at FF came to +8.0 ps, and the whole sign-off of that database ends in
+SIGNOFF PASS, drc, lvs, routing and timing among its 30 checks. The run
+record is `runs/13_release.rst`; run 11's single-pass repair had left one
+endpoint at +4.95 ps.
 
 ## RTL freeze
 
@@ -96,9 +103,6 @@ Each item stands in `signoff/pending` with its figure.
 
 - 68,166 cells synthesized against about 50,000 planned, with the fewest
   lanes allowed.
-- The ECO demonstration's planted 8 ps hold margin holds at every endpoint
-  but one, a register-file data input that keeps +4.95 ps because
-  repair_timing's change on its net came back undone.
 
 Mutant 6 of sign-off's draw stays uncaught: it moves the ch_ port's
 reopening after a second rst_ch_n within the interface specification's

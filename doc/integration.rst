@@ -553,6 +553,10 @@ item                      figure (runs 10, 11 and 13)                     effect
 ========================  ==============================================  ==============================================
 cell count                68,166 synthesized and 66,727 routed against    none, the outline of section 3 is fixed
                           about 50,000 planned, with six lanes
+scan_out[0] transition    404 ps at SS under 10 fF (run 13); its buffer   the top's receiver of scan_out[0] sees more
+                          stands 83 um from the pin                       than the cells' 320 ps limit at SS: buffer it
+                                                                          at the block's edge, or keep its load under
+                                                                          about 3 fF
 ========================  ==============================================  ==============================================
 
 11 Open items

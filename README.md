@@ -103,6 +103,15 @@ Each item stands in `signoff/pending` with its figure.
 
 - 68,166 cells synthesized against about 50,000 planned, with the fewest
   lanes allowed.
+- scan_out[0] reaches its port with a 404 ps transition at SS under the
+  10 fF sign-off load (run 13), over the cells' 320 ps limit at a receiver
+  at the top; scan_out[2], [6] and [7] read 267 to 273 ps. Their buffers
+  (`flow/scan.tcl`) are placed where the chain ended at scan insertion, and
+  the chains are restitched after the clock tree, so scan_out_buffer_0 now
+  stands 83 um east and 53 um south of its pin and drives 35.4 fF. Sign-off's
+  slew check reads cell pins, not output ports, and passes. The fix, a
+  buffer placed at each scan_out pin, changes the layout and is left to the
+  next release. Mission outputs read at most 159 ps (tr_q[4]).
 
 Mutant 6 of sign-off's draw stays uncaught: it moves the ch_ port's
 reopening after a second rst_ch_n within the interface specification's

@@ -163,6 +163,19 @@ model's own tests (``model/test_model.py``) and of the project's scripts.
      - compare-views of the four views in ``make signoff`` (worst 0.4 ps),
        with a fault case that checks the late view as an early one and
        fails by 214.5 ps; run 12
+   * - G4
+     - Found by reading the scan_out views of run 13, not by the review:
+       scan_out[0] leaves the block with a 404 ps transition at SS under the
+       10 fF load, over the cells' 320 ps limit at a receiver at the top.
+       The chains are restitched after the clock tree and the tail buffer
+       stays where the old chain ended, 83 um east and 53 um south of the
+       pin; the flow's constraints set no transition limit on output ports,
+       and sign-off's slew check reads cell pins.
+     - moderate
+     - Open: a layout change left to the next release. The integration
+       notes (section 10) tell the top to buffer scan_out[0] at the block's
+       edge or keep its load under about 3 fF. No RTL change.
+     - none yet; listed as scan_out_slew in the pending list
 
 2 Items left to the implementation
 ==================================

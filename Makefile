@@ -39,7 +39,7 @@ FLOW_SDC     = $(addprefix constraints/,flow.sdc clocks.sdc scan_clock.sdc envir
                datapath_ports.sdc register_port.sdc resets.sdc crossings.sdc)
 SYNTH_IN     = flow/config.mk flow/synth.mk $(RTL_FILES) $(FLOW_SDC)
 FLOOR_IN     = flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
-GPLACE_IN    = flow/place.mk flow/scan.tcl flow/clock_roots.tcl
+GPLACE_IN    = flow/place.mk flow/scan.tcl flow/spares.tcl flow/post_global_place.tcl flow/clock_roots.tcl
 PLACE_IN     = flow/place.mk
 CTS_IN       = flow/cts.mk flow/clock.tcl flow/post_cts.tcl
 GROUTE_IN    = flow/route.mk flow/global_route.tcl
@@ -235,20 +235,20 @@ compare-views:
 	exit $$status
 
 # Layout pictures of the placed and, once they exist, the routed design, its
-# units, its global-route congestion and sign-off's drop per rail. A build
-# older than the congestion map gets one from its global-route database. A
-# session with the GUI exits 0 even on failure, so the map itself is tested.
+# units, its global-route congestion and sign-off's drop per rail. Heat maps
+# fill only under the GUI, so the congestion map comes from a session of its
+# own on the global-route database. A session with the GUI exits 0 even on
+# failure, so the map itself is tested.
 PYTHON_EXE  ?= python3
 pictures: $(WORK)/placed.odb
 	mkdir -p runs
 	ODB=$(WORK)/placed.odb DEF=$(WORK)/placed.def $(OPENROAD) scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(WORK)/placed.def runs/placed.png
+	$(PYTHON_EXE) scripts/spare_picture.py $(WORK)/placed.def runs/spares.png
 	if [ -f $(WORK)/final.odb ]; then \
 	  $(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.def runs/routed.png --routed && \
 	  $(PYTHON_EXE) scripts/unit_picture.py $(RESULTS)/6_final.def runs/units.png; fi
-	if [ -f $(RESULTS)/congestion.csv ]; then \
-	  $(PYTHON_EXE) scripts/congestion_picture.py $(RESULTS)/congestion.csv $(WORK)/placed.def runs/congestion.png; \
-	elif [ -f $(WORK)/global_route.odb ]; then \
+	if [ -f $(WORK)/global_route.odb ]; then \
 	  rm -f $(WORK)/congestion.csv; \
 	  ODB=$(WORK)/global_route.odb CSV=$(WORK)/congestion.csv FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_splash -no_init -threads $(NUM_CORES) scripts/congestion_map.tcl > $(WORK)/congestion_map.log 2>&1; \

@@ -14,7 +14,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 
-# Congestion map for the run record, as gcell usage per layer
-if {[catch {gui::dump_heatmap Routing $::env(RESULTS_DIR)/congestion.csv} message]} {
-  utl::warn FLW 930 "congestion map not written: $message"
-}

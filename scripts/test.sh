@@ -99,6 +99,11 @@ step targets "ODB=$placed openroad -no_splash -no_init -exit scripts/targets.tcl
 step targets-fault "mkdir -p build/slvt_fault && ODB=$placed FAULTY=build/slvt_fault/faulty.odb \
   openroad -no_splash -no_init -exit tests/cases/slvt_fault.tcl && \
   must_fail_with 'TARGETS FAIL: SLVT share' ODB=build/slvt_fault/faulty.odb openroad -no_splash -no_init -exit scripts/targets.tcl"
+step spare-cells "ODB=$placed openroad -no_splash -no_init -threads 2 -exit scripts/spare_cells.tcl"
+step spare-cells-fault "mkdir -p build/spare_fault && ODB=$placed FAULTY=build/spare_fault/faulty.odb \
+  openroad -no_splash -no_init -threads 2 -exit tests/cases/spare_fault.tcl && \
+  must_fail_with 'FAIL tie: register' ODB=build/spare_fault/faulty.odb \
+    openroad -no_splash -no_init -threads 2 -exit scripts/spare_cells.tcl"
 step capture-pulse "scripts/capture_pulse.sh $placed"
 step capture-pulse-fault "mkdir -p build/capture_fault && ODB=$placed FAULTY=build/capture_fault/faulty.odb \
   openroad -no_splash -no_init -exit tests/cases/capture_fault.tcl && \

@@ -99,6 +99,25 @@ step lane-broadcast-fault "mkdir -p build/lane_fault && \
     OUT=build/lane_fault openroad_run scripts/lane_broadcast.tcl"
 
 # ----------------------------------------------------------------------------
+# Output port transitions at SS
+# ----------------------------------------------------------------------------
+# Sign-off's slew check reads cell pins, so the ports' own edges are read
+# here. Shift mode times every output, scan_out with the tester's budget.
+step port-slew "ODB=$final SPEF=$(spef slow) CORNER=slow MODE=shift openroad_run scripts/port_slew.tcl"
+step port-slew-fault "mkdir -p build/port_slew_fault && ODB=$final FAULTY=build/port_slew_fault/faulty.odb \
+  openroad_run tests/cases/port_slew_fault.tcl && \
+  must_fail_with 'FAIL scan_out[3]: transition' ODB=build/port_slew_fault/faulty.odb CORNER=slow MODE=shift \
+    openroad_run scripts/port_slew.tcl"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+step spare-cells "ODB=$final OUT=$analyses openroad_run scripts/spare_cells.tcl"
+step spare-cells-fault "mkdir -p build/spare_fault && ODB=$final FAULTY=build/spare_fault/faulty.odb \
+  openroad_run tests/cases/spare_fault.tcl && \
+  must_fail_with 'FAIL tie: register' ODB=build/spare_fault/faulty.odb openroad_run scripts/spare_cells.tcl"
+
+# ----------------------------------------------------------------------------
 # Capture mode: every functional endpoint timed, exceptions and reasons
 # ----------------------------------------------------------------------------
 step constrained-capture "MODE=capture ODB=$final openroad_run scripts/check_placed.tcl"

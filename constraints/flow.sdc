@@ -17,6 +17,11 @@ source constraints/crossings.sdc
 
 source /opt/signoff/sdc.tcl
 
+# Output transition. Repair reads no limit at a port, and the top's receivers
+# see the block's own drive, so every output is held to the mission ports'
+# worst of release 1.0.2 (159 ps at SS).
+set_max_transition 160 [all_outputs]
+
 # Test controls and scan ports, at the tester's budget
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 2000 [get_ports {scan_en test_mode scan_in[*]}]

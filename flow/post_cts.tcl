@@ -3,11 +3,12 @@
 # ============================================================================
 
 # Each macro clock pin gets a buffer of its own beside the pin, hung on the
-# tree two buffers above the register leaf nearest to the pin. The macro is
-# then clocked about 45 ps (fast corner) to 60 ps (slow) ahead of the
-# registers that write it. The macros ask 50 ps of input hold at every
-# corner, which the early clock covers in place of delay buffers, and their
-# reads gain the same time.
+# tree three buffers above the register leaf nearest to the pin, so that the
+# macro is clocked ahead of the registers that write it. The macros ask 50 ps
+# of input hold at every corner, which the early clock covers in place of
+# delay buffers, and their reads gain the same time. Two levels were too few,
+# because the pin's own buffer took back about as much as they gave (release
+# 1.0.2 kept 331 hold buffers at macro inputs).
 proc leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -41,7 +42,7 @@ proc net_driver {net} {
 
 set block [ord::get_db_block]
 set macro_clock_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-set macro_clock_levels 2
+set macro_clock_levels 3
 foreach entry $::macro_clock_pins {
   set root_name [lindex $entry 1]
   if {![info exists leaves($root_name)]} { set leaves($root_name) [leaf_nets [$block findNet $root_name]] }
@@ -229,15 +230,61 @@ for {set round 0} {$round < 3} {incr round} {
 # Placement stitched each chain by location alone, so that consecutive flops
 # often hang on different leaves of the tree, and shift paths took most of
 # the hold buffers (3,380 of 4,853 in the first full layout). Each chain now
-# visits the flops of one leaf net in a row. The leaves follow the order in
-# which the placed chain first reached them, and the flops of a leaf keep
-# their placed order.
+# visits the flops of one leaf net in a row, and the flops of a leaf keep
+# their placed order. The chain ends on the leaf of its flop nearest the
+# scan_out pin, since its port buffer stands at the pin.
 proc chain_successor {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
     if {[$iterm isInputSignal] && [string match scan_out_buffer_* [[$iterm getInst] getName]]} { return [$iterm getInst] }
   }
   return ""
+}
+
+estimate_parasitics -placement
+set leaf_latencies [slow_latencies]
+
+proc port_point {name} {
+  set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Nearest row position, within 30 um of the pin, clear of every macro's halo
+proc site_near_pin {inst pin_x pin_y} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set halo  [expr {round(2.0 * $dbu)}]
+  set core  [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set width [[$inst getMaster] getWidth]
+  set boxes {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  set best ""
+  set reach [expr {round(30.0 * $dbu)}]
+  for {set y [$core yMin]} {$y + $row_height <= [$core yMax]} {incr y $row_height} {
+    if {abs($y - $pin_y) > $reach} continue
+    set x [expr {max([$core xMin], min($pin_x, [$core xMax] - $width))}]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x < $x2 && $x + $width > $x1 && $y < $y2 && $y + $row_height > $y1} {
+          set x $x2
+          set moved 1
+        }
+      }
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y + $row_height / 2 - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 2]} { set best [list $x $y $distance] }
+  }
+  if {$best eq ""} { utl::error FLW 978 "scan: no free site near the pin of [$inst getName]" }
+  return [lrange $best 0 1]
 }
 
 for {set chain 0} {[$block findInst scan_in_buffer_$chain] ne "NULL"} {incr chain} {
@@ -257,7 +304,76 @@ for {set chain 0} {[$block findInst scan_in_buffer_$chain] ne "NULL"} {incr chai
     if {![dict exists $leaf_order $leaf]} { dict set leaf_order $leaf {} }
     dict lappend leaf_order $leaf $inst
   }
-  set ordered [concat {*}[dict values $leaf_order]]
+
+  # The chain ends on its flop nearest the scan_out pin, and its leaf last
+  lassign [port_point scan_out\[$chain\]] pin_x pin_y
+  set tail ""
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$tail eq "" || $distance < $tail_distance} {
+      set tail $inst
+      set tail_distance $distance
+    }
+  }
+  set tail_leaf [[[$tail findITerm CLK] getNet] getName]
+  set last [lsearch -all -inline -not -exact [dict get $leaf_order $tail_leaf] $tail]
+  lappend last $tail
+  dict set leaf_order $tail_leaf $last
+
+  # From the first leaf on, the next leaf is the nearest one, where a leaf
+  # clocked later than the current one counts 4 um farther per ps. A later
+  # capture clock at a leaf change took most of the restitched chains' hold
+  # buffers in release 1.0.2.
+  set centres {}
+  set arrivals {}
+  set clock [expr {$chain < 7 ? "clk_smp" : "clk_ch"}]
+  dict for {leaf members} $leaf_order {
+    set sum_x 0
+    set sum_y 0
+    set times {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      set pin [string map {\\ {}} "[$inst getName]/CLK"]
+      if {[dict exists $leaf_latencies $clock $pin]} { lappend times [dict get $leaf_latencies $clock $pin] }
+    }
+    dict set centres $leaf [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    if {[llength $times]} {
+      dict set arrivals $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+    } else {
+      utl::warn FLW 979 "scan: no clock arrival at leaf $leaf, ordered by distance alone"
+      dict set arrivals $leaf ""
+    }
+  }
+  set pending [lsearch -all -inline -not -exact [dict keys $leaf_order] $tail_leaf]
+  set current [lindex $pending 0]
+  set visit [list $current]
+  set pending [lrange $pending 1 end]
+  while {[llength $pending]} {
+    lassign [dict get $centres $current] x0 y0
+    set best ""
+    foreach leaf $pending {
+      lassign [dict get $centres $leaf] x y
+      set cost [expr {(abs($x - $x0) + abs($y - $y0)) / 1000.0}]
+      if {[dict get $arrivals $leaf] ne "" && [dict get $arrivals $current] ne ""} {
+        set cost [expr {$cost + 4.0 * max(0.0, [dict get $arrivals $leaf] - [dict get $arrivals $current])}]
+      }
+      if {$best eq "" || $cost < $best_cost} {
+        set best $leaf
+        set best_cost $cost
+      }
+    }
+    lappend visit $best
+    set pending [lsearch -all -inline -not -exact $pending $best]
+    set current $best
+  }
+  if {$current eq ""} { set visit {} }
+  lappend visit $tail_leaf
+  set ordered {}
+  foreach leaf $visit { lappend ordered {*}[dict get $leaf_order $leaf] }
+  if {[llength $ordered] != [llength $flops]} { utl::error FLW 980 "scan: chain $chain lost flops in its new order" }
 
   foreach inst $flops { [$inst findITerm SI] disconnect }
   [$tail_buffer findITerm A] disconnect
@@ -267,7 +383,18 @@ for {set chain 0} {[$block findInst scan_in_buffer_$chain] ne "NULL"} {incr chai
     set previous [[$inst findITerm QN] getNet]
   }
   [$tail_buffer findITerm A] connect $previous
-  utl::info FLW 974 "scan: chain $chain restitched over [dict size $leaf_order] clock leaves, [llength $ordered] flops"
+
+  # Both port buffers go to the free site nearest their pins. Repair after
+  # global route buffers the wires to the chain's first and last flops.
+  lassign [site_near_pin $tail_buffer $pin_x $pin_y] x y
+  $tail_buffer setLocation $x $y
+  $tail_buffer setPlacementStatus PLACED
+  set head_buffer [$block findInst scan_in_buffer_$chain]
+  lassign [site_near_pin $head_buffer {*}[port_point scan_in\[$chain\]]] x y
+  $head_buffer setLocation $x $y
+  $head_buffer setPlacementStatus PLACED
+  utl::info FLW 974 "scan: chain $chain restitched over [dict size $leaf_order] clock leaves, [llength $ordered] flops,\
+ [format %.1f [expr {$tail_distance / 1000.0}]] um from the last flop to scan_out\[$chain\]"
 }
 if {$chain == 0} { utl::error FLW 926 "scan: no chain found behind scan_in_buffer_0" }
 

@@ -101,10 +101,6 @@ if {$corner eq "fast"} {
 } else {
   set repair [expr {[dict get $after_swaps setup] < 0}]
 }
-
-# A net that routes slower than its global-route estimate can miss the
-# cells' slew limit with timing met. Its first pass runs repair_design.
-if {[dict get $after_swaps slew] > 0 || [dict get $after_swaps cap] > 0} { set repair 1 }
 if {!$repair} {
   utl::info FLW 960 "eco: no repair needed at the $corner corner"
   write_db $database

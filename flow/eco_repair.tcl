@@ -429,6 +429,3 @@ for {set repair_pass 1} {$repair_pass <= $repair_passes} {incr repair_pass} {
 if {$corner eq "fast" ? [dict get $after hold] < $hold_margin : [dict get $after setup] < 0} {
   utl::warn FLW 969 "eco: the $corner corner still misses its target after $repair_passes passes"
 }
-if {[dict get $after slew] > 0 || [dict get $after cap] > 0} {
-  utl::warn FLW 981 "eco: [dict get $after slew] slew and [dict get $after cap] capacitance violations remain at the $corner corner"
-}

@@ -172,10 +172,37 @@ model's own tests (``model/test_model.py``) and of the project's scripts.
        pin; the flow's constraints set no transition limit on output ports,
        and sign-off's slew check reads cell pins.
      - moderate
-     - Open: a layout change left to the next release. The integration
-       notes (section 10) tell the top to buffer scan_out[0] at the block's
-       edge or keep its load under about 3 fF. No RTL change.
-     - none yet; listed as scan_out_slew in the pending list
+     - flow/post_cts.tcl ends each chain on its flop nearest scan_out and
+       puts both port buffers at their pins; the flow constraints hold
+       every output to 160 ps. Release 1.0.2's layout keeps the miss, and
+       the integration notes (section 10) tell the top how to live with
+       it. No RTL change.
+     - port-slew in ``make signoff``, every output's transition at SS,
+       with a fault case that moves a port buffer back to its chain's far
+       end; run 14 (trial build): every scan_out at most 111.0 ps
+   * - G5
+     - Found by classing run 13's hold buffers by cause, not by the review:
+       331 of 1,133 delayed macro inputs, because each macro's own clock
+       buffer took back the two tree levels that it skipped, and 156 more
+       followed from a later capture clock where a chain or a data path
+       changed leaf.
+     - minor
+     - flow/post_cts.tcl taps the macro clocks three levels up and orders
+       each chain's leaves nearest first with a penalty for a later
+       clock. No RTL change.
+     - scripts/hold_causes.tcl on runs 13 and 14: 1,133 hold buffers
+       down to 655, 8 of them at macro inputs; setup at SS +38.0 ps
+   * - G6
+     - Found by sign-off on the trial build of run 14: one placement
+       buffer's net of 65 loads routed to 350 ps at SS against the cells'
+       320 ps, having read 317 ps on global-route parasitics, so the stage's
+       repair left it.
+     - serious
+     - The global-route stage repairs slew and capacitance with a 15%
+       margin (flow/pre_global_route.tcl). An ECO repair of the routed net
+       did not finish routing and was withdrawn. No RTL change.
+     - sign-off's electrical check: fails on run 14, passes on run 15
+       (trial builds)
 
 2 Items left to the implementation
 ==================================

@@ -27,6 +27,11 @@ layout and figures equal run 10's, and its timing views are written by the
 revised flow/handoff.tcl (section 2.1). Run 09, the first full build, came
 from the RTL of commit 7e95cba.
 
+These notes describe release 1.0.2, whose views stand in commit cc0769a.
+At later commits, views/ holds the views of the next release's trial
+build (run 15), whose layout adds spare cells and moves the scan port
+buffers; they are no release, and a top keeps reading release 1.0.2's.
+
 2 Hand-off views
 ================
 

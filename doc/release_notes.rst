@@ -115,7 +115,7 @@ figures equal to run 10's and sign-off passing 30 checks with 4 not
 applicable, the record check then comparing with ``runs/signoff.csv``.
 Release 1.0.1 closed the comparison.
 
-2.1 Closed in release 1.0
+3.1 Closed in release 1.0
 -------------------------
 
 The table lists what run 10 closed against the first full layout (run 09).
@@ -132,27 +132,28 @@ gate-level clock_controllers run   failed                  passes
 layout from the frozen RTL         no                      yes
 =================================  ======================  ======================
 
-3 Open
+4 Open
 ======
 
 Each open item stands in ``signoff/pending`` with its figure.
 
-============  ==========================================================
-key           figure
-============  ==========================================================
-cell_count    68,166 cells synthesized against about 50,000 planned, with
-              the fewest lanes the specification accepts
-eco_margin    the ECO demonstration's planted 8 ps hold margin holds at
-              every endpoint but one, which keeps +4.95 ps because
-              repair_timing's change there came back undone
-============  ==========================================================
+=============  ==========================================================
+key            figure
+=============  ==========================================================
+cell_count     68,166 cells synthesized against about 50,000 planned, with
+               the fewest lanes the specification accepts
+=============  ==========================================================
+
+Release 1.0.2's layout also leaves scan_out[0] with a 404 ps transition at
+SS under the 10 fF load (integration notes, section 10). The flow for the
+next release fixes it, and its trial build (run 14) is not a release.
 
 Mutant 6 of sign-off's draw stays uncaught, since the interface
 specification allows both its reopening times. The timing model has one
 clock-to-output delay per output edge, the latest, so hold at a receiving
 partition is taken from the block's budget (integration notes, section 2.1).
 
-4 Hand-off
+5 Hand-off
 ==========
 
 ``views/`` holds the abstract LEF, the Liberty timing model at SS and at FF
@@ -162,7 +163,7 @@ come from the same target under ``build/gismondine_cr/views/``. The
 integration notes give the pin map, port budgets, clocks, resets, test
 protocol, supplies and bumps, outline and known limits.
 
-5 Rebuilding every result
+6 Rebuilding every result
 =========================
 
 All results are rebuilt from the committed files. ``make signoff`` runs every

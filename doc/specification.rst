@@ -584,7 +584,10 @@ Scan uses eight chains, each in one domain: chains 0 to 6 in clk_smp and chain
 The reset synchronizers, the synchronizers' first stages and the clock
 controllers' own flip-flops are not in chains. Every other flip-flop becomes a
 scan flip-flop. The scan ports stand in the RTL with scan_out tied low, and the
-flow replaces and stitches by location.
+flow replaces and stitches by location. After the clock tree is built, each
+chain is stitched again so that the flip-flops of one clock leaf follow each
+other, and it ends on its flip-flop nearest its scan_out pin. The buffer of
+every scan port stands at its pin.
 
 Each fast domain has a clock controller near its clock port. Its output is one
 AO222 clock select: the functional clock when test_mode is 0, scan_clk when
@@ -731,6 +734,94 @@ pass under every pad. The drop analysis
 feeds each rail on each of its straps under each of its pads, at the pad's
 centre and 6 um above and below. SLVT cells
 are at most 35% of cells.
+
+10.1 Spare cells
+----------------
+
+Spare cells allow a functional change after the base layers are made, with new
+metal only. They stand in clusters of twelve cells and one tie cell, chosen for
+the gates that such a change needs most. Every cluster holds the cells below.
+
+====================  ==========================  =====  ============================================
+function              cell                        count  use in a change
+====================  ==========================  =====  ============================================
+two-input NAND        NAND2x1_ASAP7_75t_R         2      gating, decode, any function with inverters
+two-input NOR         NOR2x1_ASAP7_75t_R          2      gating, decode
+inverter              INVx1_ASAP7_75t_R           2      polarity
+AND-OR                AO21x1_ASAP7_75t_R          1      a mux half or an added term
+OR-AND                OA21x2_ASAP7_75t_R          1      an added condition on an enable
+exclusive OR          XOR2x1_ASAP7_75t_R          1      a sign, a parity or a bit flip
+buffer                BUFx2_ASAP7_75t_R           1      a delay or a short branch
+buffer                BUFx4_ASAP7_75t_R           1      a long or heavily loaded branch
+flip-flop             DFFHQNx1_ASAP7_75t_R        1      a new register or a retimed bit
+tie low               TIELOx1_ASAP7_75t_R         1      ties every input of the cluster
+====================  ==========================  =====  ============================================
+
+The flip-flop is of the kind that the design's registers are built from
+before scan insertion. Their resets are synchronous, so they have no reset
+pin, and the spare has none either. It stays outside the
+scan chains, and its clock pin is tied low until a change connects it to a
+clock leaf.
+
+Clusters stand on a 20 um grid over the core, each in one row. A cluster keeps
+4 um from every macro, which is the 2 um halo and room for the macro's pin
+access, and the soft-blocked channels between macros hold clusters only along
+this middle strip. A grid point that falls in a keep-out moves its cluster
+along the row by up to half a pitch, or drops it, so 81 of the 91 grid
+points hold a cluster. Two grid points beside one channel between history
+macros both move into its middle strip. Every input is tied to the
+cluster's own tie cell and every output is left open. The gates and tie cells
+are dont_touch, so that repair and resizing leave them. The flip-flop is not,
+because the tree builder stops on a dont_touch flip-flop, and with its clock
+tied it carries no timing path that repair could reach. The clusters carry no
+clock, no scan and no hold repair.
+
+A metal-only change routes on M2 to M7 as the block's router does, with
+pin access on M1 and the vias between. The base layers, the cells' own
+shapes and the supply grid stay as they are.
+
+The next table gives the spares of the layout by type, as
+``scripts/spare_cells.tcl`` counts them on the final database of run 14,
+with the largest distance from any register to its nearest spare of each
+type. The check fails on a missing or incomplete cluster, or on a distance
+over 24 um, which is the grid's 20 um plus half a cluster row and room for
+legalization.
+
+=========  =====  ========  ============================
+type       cells  area um2  largest distance to register
+=========  =====  ========  ============================
+NAND2      162    14.17     19.7 um
+NOR2       162    14.17     19.4 um
+inverter   162    7.09      20.1 um
+AO21       81     7.09      19.7 um
+OA21       81     8.27      19.7 um
+XOR2       81     14.17     19.7 um
+BUFx2      81     5.90      20.1 um
+BUFx4      81     8.27      20.1 um
+DFFHQNx1   81     23.62     20.3 um
+tie low    81     3.54      19.9 um
+all        1,053  106.29
+=========  =====  ========  ============================
+
+The 1,053 spares are 1.56% of the final layout's cells and
+0.54% of its cell area. With them the frozen RTL's cells and
+macros fill 51.9% of the core at the start, against 51.6% without. The
+clusters serve every standard-cell region, as the table shows by the unit of
+each cluster's nearest register. The figures are those of run 14, a trial
+build of this flow.
+
+===============================================  ==========  ========
+region                                           registers   clusters
+===============================================  ==========  ========
+correlator bank, lanes and control               2,517       18
+header capture and store                         795         10
+header autocorrelator and CORDIC                 1,300       19
+tracking loop                                    937         11
+slot pipeline, scheduler and acquisition         1,493       7
+input capture, pairing and crossing buffer       1,346       5
+register port and output formatter               181         10
+clock controllers, resets and other              27          1
+===============================================  ==========  ========
 
 11 Size
 =======

@@ -21,6 +21,8 @@ run    lanes   stage reached   WNS        TNS   hold WNS   overflow  DRC    area
 10     6       GDS, sign-off   +37.1 ps   0     +4.9 ps    0         0      18,686       66,727  1,133         none needed
 11     6       GDS, sign-off   +37.1 ps   0     +4.9 ps    0         0      18,686       66,727  1,133         none needed
 13     6       GDS, sign-off   +37.1 ps   0     +4.9 ps    0         0      18,686       66,727  1,133         none needed
+14     6       GDS, sign-off   +38.0 ps   0     +4.9 ps    0         0      18,686       67,314  655           none needed
+15     6       GDS, sign-off   +45.5 ps   0     +5.1 ps    0         0      18,686       67,328  654           none needed
 =====  ======  ==============  =========  ====  =========  ========  =====  ===========  ======  ============  ==================
 
 Area is the synthesized area with the 10,216 um2 of macros. Run 00's figures
@@ -43,4 +45,10 @@ build of the release. Run 12 rewrote only the timing views, with an early
 view per corner, from run 11's layout, so it has no row either. Run 13 is
 release 1.0.2, ``make signoff`` from a clean checkout of commit cc0769a at
 eight threads, whose stage figures equal run 10's; the ECO demonstration on
-a copy of its routed database (run record of run 13) is not a row.
+a copy of its routed database (run record of run 13) is not a row. Run 14
+is a trial build of the release 1.1 flow (commit e541367) with spare cells,
+whose 67,314 cells include the 1,053 spares and whose sign-off failed on
+electrical alone; its area is the synthesized area, to which the spares add
+106 um2. Run 15
+adds the global-route repair margin (commit fdd6f0c) and rebuilt from run
+14's clock-tree database; its sign-off passed.

@@ -24,6 +24,21 @@ min on a machine that was also running the ECO demonstration. Every stage's
 figures equal run 10's (release 1.0), since the RTL, floorplan, grid and
 clock trees are unchanged. The release notes describe the three releases.
 
+The flow at the head of this repository builds the layout of the next
+release, 1.1, which is **not a release yet**. It adds 81 spare-cell
+clusters for metal-only changes (block specification, section 10.1), ends
+each scan chain near its port with both port buffers at their pins, and
+orders the chains' clock leaves and taps the macro clocks so that the
+layout needs 654 hold buffers in place of 1,133. Its first trial build (run
+14) failed sign-off's electrical check alone, on one net at up to 350 ps
+against the cells' 320 ps, so the global-route stage now repairs with a 15%
+margin. The second (run 15) ends in SIGNOFF PASS with 29 checks passed and
+passes the project's own 38 checks; `views/` and `runs/signoff.csv`
+hold its results. Both trial builds reused earlier databases (run record
+`runs/14_trial.rst`), so release 1.1 still needs a clean `make signoff`.
+Until then release 1.0.2, built from commit cc0769a, is the signed-off
+layout that the figures below and the integration notes describe.
+
 The picture shows run 10's routed block (runs 11 and 13 rebuilt it with the
 same figures and views) with the cells shaded by unit: eight history macros
 south-west, the state RAM in the centre, the crossing buffer's register file
@@ -37,8 +52,9 @@ Run 10 is the full build of the frozen RTL (commit ebf644f) by `make` from an
 empty build folder, with the flow of commit 1879f96, followed by the whole
 sign-off. Runs 11 (release 1.0.1, commit 9185472) and 13 (release 1.0.2,
 commit cc0769a) are `make signoff` from a clean checkout; their layout,
-timing and sign-off figures equal run 10's, and the record is
-`runs/signoff.csv`. The figures below were read off run 13.
+timing and sign-off figures equal run 10's, and their record stands in
+`runs/signoff.csv` at commit cc0769a. The figures below were read off run
+13; run 15's stand in the run record of runs 14 and 15.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -99,19 +115,16 @@ configuration.
 
 ## Open
 
-Each item stands in `signoff/pending` with its figure.
+The first item stands in `signoff/pending` with its figure.
 
 - 68,166 cells synthesized against about 50,000 planned, with the fewest
-  lanes allowed.
-- scan_out[0] reaches its port with a 404 ps transition at SS under the
-  10 fF sign-off load (run 13), over the cells' 320 ps limit at a receiver
-  at the top; scan_out[2], [6] and [7] read 267 to 273 ps. Their buffers
-  (`flow/scan.tcl`) are placed where the chain ended at scan insertion, and
-  the chains are restitched after the clock tree, so scan_out_buffer_0 now
-  stands 83 um east and 53 um south of its pin and drives 35.4 fF. Sign-off's
-  slew check reads cell pins, not output ports, and passes. The fix, a
-  buffer placed at each scan_out pin, changes the layout and is left to the
-  next release. Mission outputs read at most 159 ps (tr_q[4]).
+  lanes allowed; the 1.1 layout adds 1,053 spare cells.
+- Release 1.1 has not been built by a clean `make signoff`; its trial
+  build of the final flow (run 15) passed the whole sign-off.
+- The delivered layout of release 1.0.2 keeps its scan_out[0] transition of
+  404 ps at SS under 10 fF (integration notes, section 10), which the 1.1
+  layout brings to 90.7 ps (run 14; every scan_out at most 111.0 ps,
+  against 159.7 ps for the worst mission output).
 
 Mutant 6 of sign-off's draw stays uncaught: it moves the ch_ port's
 reopening after a second rst_ch_n within the interface specification's
@@ -131,7 +144,7 @@ needs SymbiYosys with Yices.
 
 | command | what it does |
 |---|---|
-| `make test` | CI: model tests, sign-off of lock, design, bench, coverage and mutants, flow through global placement, early sign-off, floorplan and scan checks, own checks with their fault cases |
+| `make test` | CI: model tests, sign-off of lock, design, bench, coverage and mutants, flow through global placement, early sign-off, floorplan, scan and spare-cell checks, own checks with their fault cases |
 | `make place` | synthesis, floorplan, grid, scan, placement into `build/gismondine_cr/` |
 | `make cts route eco final` | clock trees, routing, timing repair on the routed database, GDS |
 | `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF, a late and an early Liberty view per corner (each corner in a session of its own) and the SDC of each mode |
@@ -139,7 +152,7 @@ needs SymbiYosys with Yices.
 | `make compare-views` | each corner's late and early Liberty views beside the routed block's own timing, failing beyond 5 ps |
 | `make proofs` | SymbiYosys proofs that mutants 16, 29 and 95 change no port, with controls that must fail |
 | `make compare-wires` | after an ECO, fails if any net that the ECO did not touch has moved |
-| `make pictures` | layout pictures of the placed and routed block, cells by unit, the global-route congestion map and sign-off's drop map of each rail, under `runs/` |
+| `make pictures` | layout pictures of the placed and routed block, the spare-cell clusters, cells by unit, the global-route congestion map and sign-off's drop map of each rail, under `runs/` |
 | `make signoff` | every stage from a clean checkout at eight threads, the views, then `signoff run --record` (renewing `runs/signoff.csv`) and the project's own checks (`scripts/signoff_checks.sh`) |
 | `python3 model/make_cases.py` | regenerates the testbench cases under `tests/cases/` from the reference model |
 

@@ -207,7 +207,7 @@ slew or capacitance miss, whose first pass runs repair_design (commit
 52d27be). On run 14's routed database it put one buffer on the net, but the
 routing of the two changed nets left one corner-spacing violation against
 a held net; the keep-out round that follows kept that one violation through
-more than 55 router iterations, and the stage had not ended after 40
+more than 55 router iterations, and the stage had not ended after 38
 minutes, so the change was withdrawn (commit d13e185). The second keeps
 the global-route stage's repair_design 15% under the slew and capacitance
 limits (``flow/pre_global_route.tcl``), where a new buffer is placed and
@@ -238,13 +238,16 @@ hold buffers                      655                   654
 wire length                       377,618 um            377,479 um
 ================================  ====================  ====================
 
-The committed views and runs/signoff.csv come from run 15. Its build folder was seeded with run 14's databases up to the clock tree, so
-run 15 is no release either.
+The committed views and runs/signoff.csv come from run 15. Its build
+folder was seeded with run 14's databases up to the clock tree, so run 15
+is no release either.
 
 6 Not run or not checked
 ========================
 
 - No clean ``make signoff`` of the flow was run, so there is no release 1.1.
+  One, started from commit 52d27be, was stopped in its clock-tree stage
+  once that commit's ECO slew repair had stalled on run 14's database.
   Run 14's build folder was seeded with run 13's databases, and two stages
   were marked current by hand after edits that their databases already
   held: comment lines in ``flow/post_cts.tcl``, and ``flow/spares.tcl``,

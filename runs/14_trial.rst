@@ -246,7 +246,7 @@ is no release either.
 ========================
 
 - No clean ``make signoff`` of the flow was run, so there is no release 1.1.
-  One, started from commit 52d27be, was stopped in its clock-tree stage
+  One, started from commit 52d27be, was stopped in detailed routing
   once that commit's ECO slew repair had stalled on run 14's database.
   Run 14's build folder was seeded with run 13's databases, and two stages
   were marked current by hand after edits that their databases already

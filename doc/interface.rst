@@ -47,8 +47,9 @@ scan_out          out  8      scan_clk   output delay 2.0 ns in shift
 
 A sample is transferred in each clk_ch cycle in which ch_valid is high. There is
 no backpressure. A channel's samples alternate between sample a and sample b,
-starting with sample a after rst_ch_n. The pair is complete when sample b
-arrives, and it enters the crossing buffer then.
+starting with sample a after rst_ch_n (the first sample that ch_valid marks at
+the second rising clk_ch edge after the release or later). The pair is
+complete when sample b arrives, and it enters the crossing buffer then.
 
 The average input may not exceed the block's slot capacity, one pair per three
 clk_smp cycles (0.645 samples per clk_ch cycle). The 64-pair buffer absorbs
@@ -56,7 +57,8 @@ bursts above that rate. A pair that finds the buffer full is dropped. It sets
 the sticky overflow bit, STATUS[0], and its channel returns to search when that
 channel's next pair is taken (5.5 of the block specification). Samples offered
 while the port is closed (section 5) are discarded without setting the overflow
-bit.
+bit, but keep their place in their channel's alternation. A pair with a sample
+offered while the port was closed is discarded whole.
 
 3 Output to timing recovery
 ===========================
@@ -144,9 +146,10 @@ rst_smp_n released  as above                                              clear 
 
 The ch\_ port is open again at most 40 clk_ch cycles after rst_ch_n rises, and
 at most 300 clk_smp cycles after rst_smp_n rises, provided both clocks run. A
-sample offered before then is discarded. The first sample after the port opens
-is a sample a of its channel. Every pair written after the port opens is
-delivered once, and no pair is delivered twice. Up to two pairs that the read
+sample offered before then is discarded but keeps its place in its channel's
+a/b alternation, so a channelizer that streams through a reset of the clk_smp
+domain stays paired in step. Every pair whose samples both arrive after the
+port opens is delivered once, and no pair is delivered twice. Up to two pairs that the read
 side had already taken into its lookahead when the reset began may still be
 delivered. Pairs still in the buffer are discarded.
 
@@ -185,8 +188,8 @@ case                                           outcome
 =============================================  ==============================================================================
 register read of a channel against its pair    the read uses the free slot cycle 1 of the state RAM and never delays a pair;
                                                the word may lag up to two pairs of that channel in flight (order free)
-register write of DETECT, QUANT, LOOP          takes effect for the pairs of the next slot; pairs in flight use either value
-                                               (order free)
+register write of DETECT, QUANT, LOOP          takes effect for the pairs of the next slot; pairs in flight use either value,
+                                               each pair the whole old or the whole new one (order free)
 fifth channel wanting a header slot            it stays DETECTED and tries again at its next frame's PN start; slots go to
                                                the channel whose PN start is processed first, lowest free slot
 header capture against the bank on one macro   capture writes first; the bank reads ahead and never stalls a pair

@@ -162,9 +162,11 @@ bits       field
 A pair that finds the buffer full is dropped. The drop sets the sticky
 overflow bit (STATUS[0], cleared only by rst_ch_n) and the channel's lost flag.
 While the port is closed by a reset of either domain (3.2), samples are
-discarded and the pairing flags are held clear, so the first sample of each
-channel after the port opens is a sample a. The lost flag travels in bit 61 of that channel's next
-written pair and is then cleared. Pairing before the crossing keeps the clk_smp
+discarded but still toggle their channel's flag, because the channelizer keeps
+streaming and cannot see the port close. A pair is written only when both of
+its samples arrived with the port open. The flags count every sample captured
+from the second rising clk_ch edge after rst_ch_n is released. The lost flag
+travels in bit 61 of that channel's next written pair and is then cleared. Pairing before the crossing keeps the clk_smp
 side free of any sample-order dependence, because every entry is a complete unit
 of work whatever the channel order at the input.
 
@@ -371,14 +373,25 @@ does not stall. A cancel stops the slot's sweep or removes its request.
 Every pair is derotated by the channel's NCO. Sample a uses phase P and sample b
 phase P + F (modulo 2^24). After the pair,
 
-* P' = P + 2·F + e·2^KP
-* F' = F + e·2^KI
+* P' = P + 2·F + e·GP
+* F' = F + e·GF
 
-where KP and KI are the LOOP register's shifts and e is the phase detector's
-output. e is 0 except in TRACK on header symbols (frame_pos < Ng), where, with
-s = 1 - 2·c(frame_pos) the known chip as ±1 and y the derotated sample a,
+where e is the phase detector's output. e is 0 except in TRACK on header symbols
+(frame_pos < Ng), where, with s = 1 - 2·c(frame_pos) the known chip as ±1 and y
+the derotated sample a,
 
 * e = sign(s·(y_q - y_i)), that is +1, 0 or -1.
+
+The steps follow from the LOOP register's shifts KP and KI as the table shows.
+A step whose exponent reaches 24 is 0. Each pair takes KP and KI once, so after
+a LOOP write every pair uses either the old or the new shifts.
+
+================  ==========  ==========
+frame_pos         GP          GF
+================  ==========  ==========
+0 to 63           2^(KP+3)    0
+64 to Ng - 1      2^KP        2^(KI+2)
+================  ==========  ==========
 
 On the PN part (N1 <= frame_pos < N1 + Np) three counts are kept, each
 restarting at frame_pos N1: agree_ontime counts s·(y_i + y_q) > 0, and
@@ -399,9 +412,26 @@ A held position repeats the last PN symbol. The phase detector and the counts
 act on it as on any other symbol, but the header is judged once, which the
 judged bit records until frame_pos N1 of the next frame.
 
-The frequency shift KI is 0 at reset. Each header symbol moves F by ±2^KI, so
-a larger shift lets a header's phase pull-in leave kilohertz of frequency error,
-which then turns the phase through whole cycles over the body.
+The phase detector sees the carrier on header symbols only, and a frequency
+error of a whole multiple of the frame rate (1,800 Hz for PN420, 1,600 Hz for
+PN945) turns the phase by whole cycles from one header to the next. A loop that
+moved F on every header symbol would settle on such a multiple. The first 64
+header symbols therefore take up the phase that the body left, up to half a
+cycle at the reset KP, and leave F alone. On the rest of the header the signs
+of e then follow the frequency error, and F moves towards the carrier offset
+rather than towards a multiple of the frame rate.
+
+The table gives the residual frequency error that the reference model reaches
+at the reset LOOP value, noise-free, from a frequency error of up to 8 kHz
+either way at the start of TRACK and any starting carrier phase. The residual
+comes from the sign detector's phase step of 2^KP per symbol.
+
+=======  =========================  ================
+mode     frames after TRACK begins  residual error
+=======  =========================  ================
+PN420    30                         150 Hz
+PN945    15                         40 Hz
+=======  =========================  ================
 
 This keeps the header alignment when the channelizer's sample clock drifts
 against the transmitter's symbol clock. At 20 ppm a PN945 frame drifts by 0.095

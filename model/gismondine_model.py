@@ -18,6 +18,7 @@ HISTORY_DEPTH = 1024
 HISTORY_MACROS = 8
 BODY_SYMBOLS = 3780
 PEAK_HOLD = 32
+SETTLE_SYMBOLS = 64
 PHASE_HYPOTHESES = (-2, -1, 0, 1, 2)
 
 SEARCH = 0
@@ -499,8 +500,13 @@ class GismondineModel:
         return sign(chip_sign * (derotated_a[1] - derotated_a[0]))
 
     def advance_nco(self, state, error):
-        state.phase = (state.phase + 2 * state.frequency + error * (1 << self.kp_shift)) % PHASE_MODULUS
-        state.frequency = wrap_signed(state.frequency + error * (1 << self.ki_shift), PHASE_BITS)
+        # Shifts of 24 and more wrap to a step of 0
+        if state.frame_pos < SETTLE_SYMBOLS:
+            phase_step, frequency_step = 1 << (self.kp_shift + 3), 0
+        else:
+            phase_step, frequency_step = 1 << self.kp_shift, 1 << (self.ki_shift + 2)
+        state.phase = (state.phase + 2 * state.frequency + error * phase_step) % PHASE_MODULUS
+        state.frequency = wrap_signed(state.frequency + error * frequency_step, PHASE_BITS)
 
     def track_step(self, channel, derotated_a):
         state = self.channels[channel]

@@ -296,12 +296,7 @@ def test_detection_spread_on_random_bodies(mode, offset_hz):
     assert len(outside) <= 1, misses
 
 
-@pytest.mark.parametrize("ki_shift", [
-    0,
-    pytest.param(4, marks=pytest.mark.xfail(
-        strict=True, reason="with the reset KI shift of 4 the integrator takes up kilohertz "
-                            "during each header's pull-in, so the phase drifts over the body")),
-])
+@pytest.mark.parametrize("ki_shift", [0, 4])
 def test_loop_holds_frequency_between_headers(ki_shift):
     header_format = model.PN945
     lead = 40
@@ -314,3 +309,35 @@ def test_loop_holds_frequency_between_headers(ki_shift):
     assert state.state == model.TRACK and state.locked == 1
     error_hz = (offset_hz * cases.SYMBOL_PERIOD / 2 - state.frequency / 2 ** 24) * 2 * cases.SYMBOL_RATE
     assert abs(error_hz) < 200
+
+
+# ============================================================================
+# Tracking loop pull-in
+# ============================================================================
+
+PULL_IN_BOUNDS = {model.MODE_PN420: (30, 150.0), model.MODE_PN945: (15, 40.0)}
+
+
+@pytest.mark.parametrize("mode", [model.MODE_PN420, model.MODE_PN945])
+@pytest.mark.parametrize("error_hz", [-8000.0, -2500.0, 2500.0, 8000.0])
+@pytest.mark.parametrize("phase", [0.0, math.pi / 4, 1.3 * math.pi])
+def test_loop_pulls_in_to_carrier(mode, error_hz, phase):
+    """The loop settles on the carrier offset, not on a multiple of the frame rate."""
+    header_format = model.FORMATS[mode]
+    frames, bound_hz = PULL_IN_BOUNDS[mode]
+    offset_hz = 3000.0
+    count = frames * header_format.frame_length + 1
+    signal = cases.Signal(mode=mode, offset_hz=offset_hz, amplitude=2600.0, noise=0.0, phase=phase)
+    sample_a, sample_b, _ = cases.channel_samples(signal, count)
+
+    block = model.GismondineModel()
+    state = block.channels[0]
+    state.state, state.mode, state.frame_pos = model.TRACK, mode, 0
+    hertz_per_step = cases.SYMBOL_RATE * 2 / 2 ** 24
+    state.frequency = round((offset_hz + error_hz) / hertz_per_step)
+    for n in range(count):
+        block.process_pair(0, tuple(sample_a[n]), tuple(sample_b[n]))
+
+    residual_hz = state.frequency * hertz_per_step - offset_hz
+    assert state.state == model.TRACK and state.locked == 1
+    assert abs(residual_hz) <= bound_hz, residual_hz

@@ -29,6 +29,7 @@ module acquisition_control (
     input  logic        [2:0]  lookup_phase,
     output logic               tracking,
     output logic               in_header,
+    output logic               settling,
     output logic               pn_first,
     output logic               in_pn,
     output logic               pn_last,
@@ -77,6 +78,7 @@ module acquisition_control (
     localparam logic [12:0] END_SHORT      = 13'd336;
     localparam logic [12:0] HEADER_LONG    = 13'd945;
     localparam logic [12:0] HEADER_SHORT   = 13'd420;
+    localparam logic [12:0] SETTLE_SYMBOLS = 13'd64;
     localparam logic [12:0] LAST_LONG      = 13'd4724;
     localparam logic [12:0] LAST_SHORT     = 13'd4199;
     localparam logic [12:0] DETECT_LONG    = 13'd977;
@@ -148,6 +150,7 @@ module acquisition_control (
 
     assign tracking   = state == TRACK;
     assign in_header  = frame_pos < header_end;
+    assign settling   = frame_pos < SETTLE_SYMBOLS;
     assign pn_first   = at_start;
     assign in_pn      = frame_pos >= pn_start && frame_pos <= pn_end;
     assign pn_last    = frame_pos == pn_end;

@@ -147,6 +147,7 @@ module channel_pipeline (
     logic [2:0]   lookup_phase;
     logic         tracking;
     logic         in_header;
+    logic         settling;
     logic         pn_first;
     logic         in_pn;
     logic         pn_last;
@@ -546,6 +547,7 @@ module channel_pipeline (
         .lookup_phase     (lookup_phase),
         .tracking         (tracking),
         .in_header        (in_header),
+        .settling         (settling),
         .pn_first         (pn_first),
         .in_pn            (in_pn),
         .pn_last          (pn_last),
@@ -598,6 +600,7 @@ module channel_pipeline (
         .sample_valid      (valid4),
         .tracking          (tracking),
         .in_header         (in_header),
+        .settling          (settling),
         .pn_first          (pn_first),
         .in_pn             (in_pn),
         .pn_last           (pn_last),

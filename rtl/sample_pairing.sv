@@ -22,6 +22,7 @@ module sample_pairing (
   // ==========================================================================
 
   logic [31:0]       second_next;
+  logic [31:0]       first_open;
   logic [31:0][27:0] held_sample;
   logic [31:0]       lost;
 
@@ -31,24 +32,26 @@ module sample_pairing (
   assign second       = second_next[sample_channel];
   assign first_sample = held_sample[sample_channel];
 
-  // The a/b flags stay clear while the port is closed by a reset of either
-  // domain, so samples offered then are discarded and every channel restarts
-  // with a sample a.
+  // Samples offered while the port is closed are discarded but keep their
+  // place in the channel's a/b alternation, because the channelizer cannot
+  // see the port close. A pair is written only when both samples found the
+  // port open.
   always_ff @(posedge clk) begin
-    if (!rst_n || !port_open) begin
+    if (!rst_n) begin
       second_next <= '0;
       pair_valid  <= 1'b0;
     end else begin
       if (sample_valid) begin
         second_next[sample_channel] <= ~second;
       end
-      pair_valid <= sample_valid & second;
+      pair_valid <= sample_valid & second & port_open & first_open[sample_channel];
     end
   end
 
   always_ff @(posedge clk) begin
     if (sample_valid && !second) begin
       held_sample[sample_channel] <= {sample_i, sample_q};
+      first_open[sample_channel]  <= port_open;
     end
   end
 

@@ -15,6 +15,7 @@ module tracking_loop (
     input  logic               sample_valid,
     input  logic               tracking,
     input  logic               in_header,
+    input  logic               settling,
     input  logic               pn_first,
     input  logic               in_pn,
     input  logic               pn_last,
@@ -50,7 +51,9 @@ module tracking_loop (
     logic               phase1;
     logic               phase2;
     logic        [23:0] kp_step;
+    logic        [23:0] kp_settle_step;
     logic        [23:0] ki_step;
+    logic        [23:0] ki_applied;
     logic        [55:0] samples;
     logic signed [14:0] sample_a_i;
     logic signed [14:0] sample_a_q;
@@ -142,9 +145,14 @@ module tracking_loop (
     // Loop gains
     // ------------------------------------------------------------------------
 
+    // Both steps are taken once per pair, so that a LOOP write between the
+    // phase and frequency updates cannot split one pair
     always_ff @(posedge clk) begin
-        kp_step <= kp_shift < 5'd24 ? 24'd1 << kp_shift : 24'd0;
-        ki_step <= ki_shift < 5'd24 ? 24'd1 << ki_shift : 24'd0;
+        if (phase0) begin
+            kp_step        <= kp_shift < 5'd24 ? 24'd1 << kp_shift : 24'd0;
+            kp_settle_step <= kp_shift < 5'd21 ? 24'd1 << (kp_shift + 5'd3) : 24'd0;
+            ki_step        <= ki_shift < 5'd22 ? 24'd1 << (ki_shift + 5'd2) : 24'd0;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -248,12 +256,13 @@ module tracking_loop (
             phase_advanced <= phase_now + {frequency_now[22:0], 1'b0};
         end
         if (phase1) begin
-            phase_plus  <= phase_advanced + kp_step;
-            phase_minus <= phase_advanced - kp_step;
+            phase_plus  <= phase_advanced + (settling ? kp_settle_step : kp_step);
+            phase_minus <= phase_advanced - (settling ? kp_settle_step : kp_step);
+            ki_applied  <= settling ? 24'd0 : ki_step;
         end
         if (phase2) begin
-            frequency_plus  <= frequency_now + ki_step;
-            frequency_minus <= frequency_now - ki_step;
+            frequency_plus  <= frequency_now + ki_applied;
+            frequency_minus <= frequency_now - ki_applied;
             frequency_hold  <= frequency_now;
         end
         if (phase0) begin

@@ -55,7 +55,8 @@
       "+test=registers",
       "+test=overflow",
       "+test=clock_controllers",
-      "+test=slip"
+      "+test=slip",
+      "+test=tracking"
     ]
   },
   "spec": "doc/specification.rst",

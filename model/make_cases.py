@@ -48,6 +48,7 @@ class Signal:
     guard: int = 0
     tie_early: bool = False
     drop_at: int = -1
+    held_b: bool = False
 
 
 BLOCK = 8192
@@ -114,7 +115,10 @@ def channel_samples(signal, count):
         start_phase = signal.phase
     times = np.arange(count) * SYMBOL_PERIOD
     on_time = symbols[:count]
-    half_late = 0.5 * (symbols[:count] + symbols[1:count + 1])
+    if signal.held_b:
+        half_late = on_time
+    else:
+        half_late = 0.5 * (symbols[:count] + symbols[1:count + 1])
     carrier_a = np.exp(1j * (2 * np.pi * signal.offset_hz * times + start_phase))
     carrier_b = np.exp(1j * (2 * np.pi * signal.offset_hz * (times + SYMBOL_PERIOD / 2) + start_phase))
     noise = [random_block(signal.seed, stream, count, "normal") for stream in range(3, 7)]
@@ -710,6 +714,48 @@ def case_workload():
     return case
 
 
+TRACKING_FRAMES = {model.MODE_PN420: 30, model.MODE_PN945: 15}
+TRACKING_RATE = 0.62
+
+
+def case_tracking():
+    case = Case("tracking", "tracking: a PN420 and a PN945 channel pulled in to their carrier by the loop")
+    channels = [
+        (6, model.MODE_PN420, 5126.0, 1 / 16, 40),
+        (21, model.MODE_PN945, -934.0, 9 / 16, 100),
+    ]
+    pn420 = model.FORMATS[model.MODE_PN420]
+    count = 40 + (2 + TRACKING_FRAMES[model.MODE_PN420]) * pn420.frame_length + 60
+    for channel, mode, offset_hz, cycle, lead in channels:
+        header_format = model.FORMATS[mode]
+        signal = Signal(mode=mode, offset_hz=offset_hz, amplitude=2600.0, noise=0.0, seed=1,
+                        phase=2 * np.pi * cycle, start_pos=header_format.frame_length - lead, held_b=True)
+        case.add(channel, signal, count)
+    order = round_robin_pairs([c[0] for c in channels], case.counts)
+    case.run(timed_uniform(samples_in_pair_order(order, case.data), TRACKING_RATE))
+
+    hertz_per_step = 2 * SYMBOL_RATE / 2 ** model.PHASE_BITS
+    case.notes += COMMON_NOTES
+    case.notes += [
+        "Headers carry the chips of every frame at the same PN phase, 2600 per component, and",
+        "the body random QPSK at the same level, with no noise. Both samples of a pair carry the",
+        "same symbol, each turned by the carrier at its own time. The two channels alternate",
+        "pair by pair at %.2f samples per clk_ch cycle, %d pairs each, so the PN420 channel" % (
+            TRACKING_RATE, count),
+        "tracks for %d frames and the PN945 channel, starting %d symbols before a header, for" % (
+            TRACKING_FRAMES[model.MODE_PN420], channels[1][4]),
+        "about %d. Starting carrier phases are 1/16 cycle (PN420) and 9/16 cycle (PN945)." % (
+            (count - channels[1][4]) // model.FORMATS[model.MODE_PN945].frame_length - 2),
+        "",
+        "Final frequency error (CH_FREQ in Hz less the offset):",
+        "",
+    ]
+    for channel, mode, offset_hz, _, _ in channels:
+        error = case.result.model.channels[channel].frequency * hertz_per_step - offset_hz
+        case.notes.append("channel %-2d %s %+.1f Hz" % (channel, model.MODE_NAMES[mode], error))
+    return case
+
+
 CASES = {
     "acq945": case_acq945,
     "acq420": case_acq420,
@@ -718,6 +764,7 @@ CASES = {
     "order_roundrobin": case_order_roundrobin,
     "slip": case_slip,
     "contention": case_contention,
+    "tracking": case_tracking,
 }
 
 

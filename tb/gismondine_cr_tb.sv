@@ -713,6 +713,7 @@ module gismondine_cr_tb;
   bit          last_lock     [32];
   int          lock_drops    [32];
   int          first_lock_pair [32];
+  int          frame_starts  [32];
   real         last_out_time [32];
   int          tag_seen [$];
   logic [1:0]  tag_mode [$];
@@ -740,6 +741,7 @@ module gismondine_cr_tb;
       last_lock[c]       = 1'b0;
       lock_drops[c]      = 0;
       first_lock_pair[c] = -1;
+      frame_starts[c]    = 0;
       model_limit[c]     = EXPECTED_DEPTH;
       last_out_time[c]   = -1.0;
     end
@@ -842,6 +844,8 @@ module gismondine_cr_tb;
       lock_drops[channel]++;
     if (tr_lock === 1'b1 && first_lock_pair[channel] < 0)
       first_lock_pair[channel] = out_count[channel] / 2;
+    if (!second && tr_frame_start === 1'b1)
+      frame_starts[channel]++;
     if (channel == tag_channel && !second) begin
       real magnitude;
       magnitude = $sqrt(real'($signed(tr_i)) ** 2 + real'($signed(tr_q)) ** 2) / (2047.0 / 1024.0) / $sqrt(2.0);
@@ -1947,6 +1951,51 @@ module gismondine_cr_tb;
           fail($sformatf("slip behind: CH_STATUS of channel %0d is %08h, expected %08h after a held position",
                          c, word, final_words[c][63:32]));
       end
+  endtask
+
+  // ==========================================================================
+  // Run: tracking
+  // ==========================================================================
+  // Residual frequency error of the loop after the given number of frames in
+  // TRACK, from the reset LOOP value and a noise-free input.
+  localparam int  PULL_IN_FRAMES_PN420 = 30;
+  localparam int  PULL_IN_FRAMES_PN945 = 15;
+  localparam real PULL_IN_HZ_PN420     = 150.0;
+  localparam real PULL_IN_HZ_PN945     = 40.0;
+
+  // The first two frame starts of a channel are those of DETECTED and of the
+  // SWEEP pair that enters TRACK.
+  task automatic check_pull_in(input string label);
+    /* verilator unroll_disable */
+    for (int c = 0; c < 32; c++)
+      if (summary_has_offset[c]) begin
+        logic [31:0] status_word, frequency_word;
+        int          frames, frames_needed;
+        real         bound_hz, got_hz, error_hz, frame_rate_hz;
+        frames_needed = (summary_mode[c] == 945) ? PULL_IN_FRAMES_PN945 : PULL_IN_FRAMES_PN420;
+        bound_hz      = (summary_mode[c] == 945) ? PULL_IN_HZ_PN945 : PULL_IN_HZ_PN420;
+        frame_rate_hz = 7.56e6 / ((summary_mode[c] == 945) ? 4725.0 : 4200.0);
+        frames        = frame_starts[c] - 2;
+        read_channel_status(c, status_word);
+        reg_read(ADDR_CH_FREQ + 8'(c), frequency_word);
+        got_hz   = real'($signed(frequency_word)) * 15.12e6 / 16777216.0;
+        error_hz = got_hz - summary_offset_hz[c];
+        note($sformatf("%s: channel %0d PN%0d tracks %0.1f Hz against %0.0f Hz after %0d frames in TRACK",
+                       label, c, summary_mode[c], got_hz, summary_offset_hz[c], frames));
+        if (status_state(status_word) != STATE_TRACK || status_word[5] !== 1'b1)
+          fail($sformatf("%s: channel %0d is not locked in TRACK (CH_STATUS %08h)", label, c, status_word));
+        if (frames < frames_needed)
+          fail($sformatf("%s: channel %0d tracked %0d frames, fewer than the %0d that the pull-in bound needs",
+                         label, c, frames, frames_needed));
+        if (error_hz > bound_hz || -error_hz > bound_hz)
+          fail($sformatf("%s: channel %0d CH_FREQ is %0.1f Hz off its carrier of %0.0f Hz (bound %0.0f Hz, frame rate %0.0f Hz)",
+                         label, c, error_hz, summary_offset_hz[c], bound_hz, frame_rate_hz));
+      end
+  endtask
+
+  task automatic run_tracking();
+    run_model_case("tracking", 1'b1);
+    check_pull_in("tracking");
   endtask
 
   // ==========================================================================
@@ -3185,6 +3234,7 @@ module gismondine_cr_tb;
       "overflow":          run_overflow();
       "clock_controllers": run_clock_controllers();
       "slip":              run_slip();
+      "tracking":          run_tracking();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

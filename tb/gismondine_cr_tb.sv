@@ -695,9 +695,120 @@ module gismondine_cr_tb;
   endfunction
 
   // ==========================================================================
+  // Symbol tags for the pairing check
+  // ==========================================================================
+  // A tagged sample carries 2 x symbol + half - 1000 in I and 40 x channel - 620
+  // in Q, both below the reset quantizer threshold, so its channel stays in
+  // search and the tag survives the derotation with phase 0.
+  localparam int TAG_SYMBOLS = 1000;
+
+  real tag_time      [32][TAG_SYMBOLS][2];
+  bit  tag_offered   [32][TAG_SYMBOLS][2];
+  bit  tag_delivered [32][TAG_SYMBOLS];
+  int  tag_last      [32];
+  int  tag_pending   [32];
+  int  tag_bad_pairs [32];
+  real tag_first_bad [32];
+  real tag_closed_from  [$];
+  real tag_closed_until [$];
+
+  function automatic void tag_clear();
+    /* verilator unroll_disable */
+    for (int c = 0; c < 32; c++) begin
+      tag_last[c]      = -1;
+      tag_pending[c]   = -1;
+      tag_bad_pairs[c] = 0;
+      tag_first_bad[c] = 0.0;
+      /* verilator unroll_disable */
+      for (int n = 0; n < TAG_SYMBOLS; n++) begin
+        tag_offered[c][n][0] = 1'b0;
+        tag_offered[c][n][1] = 1'b0;
+        tag_delivered[c][n]  = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic int tag_i(input int symbol, input int half);
+    return 2 * symbol + half - 1000;
+  endfunction
+
+  function automatic int tag_q(input int channel);
+    return 40 * channel - 620;
+  endfunction
+
+  function automatic void tag_compare(input int channel, input logic [15:0] yi, input logic [15:0] yq,
+                                      input bit frame_start, input logic [1:0] mode, input bit lock,
+                                      input bit second);
+    bit found_i, found_q;
+    int xi, xq, symbol, half;
+    xi = undo_derotation(int'($signed(yi)), found_i);
+    xq = undo_derotation(int'($signed(yq)), found_q);
+    symbol = (xi + 1000) >>> 1;
+    half   = (xi + 1000) & 1;
+    if (!found_i || !found_q || xq != tag_q(channel) || symbol < 0 || symbol >= TAG_SYMBOLS ||
+        !tag_offered[channel][symbol][half]) begin
+      fail($sformatf("channel %0d delivered I %04h Q %04h, which no tagged sample of this channel gives",
+                     channel, yi, yq));
+      tag_pending[channel] = -1;
+      return;
+    end
+    if (mode !== 2'b00 || lock !== 1'b0 || frame_start !== 1'b0)
+      fail($sformatf("channel %0d in search left with mode %0b lock %0b frame start %0b",
+                     channel, mode, lock, frame_start));
+
+    // the first wrong pair of each channel is shown, the rest are counted
+    if (!second) begin
+      tag_pending[channel] = (half == 0) ? symbol : -1;
+      if (half != 0) begin
+        if (tag_bad_pairs[channel] == 0) begin
+          tag_first_bad[channel] = $realtime;
+          fail($sformatf("channel %0d: sample b of symbol %0d left as sample a", channel, symbol));
+        end
+        tag_bad_pairs[channel]++;
+      end
+      return;
+    end
+
+    if (half != 1 || tag_pending[channel] != symbol) begin
+      if (tag_pending[channel] >= 0) begin
+        if (tag_bad_pairs[channel] == 0) begin
+          tag_first_bad[channel] = $realtime;
+          fail($sformatf("channel %0d paired sample a of symbol %0d with sample %s of symbol %0d",
+                         channel, tag_pending[channel], half ? "b" : "a", symbol));
+        end
+        tag_bad_pairs[channel]++;
+      end
+      tag_pending[channel] = -1;
+      return;
+    end
+    tag_pending[channel] = -1;
+    if (tag_delivered[channel][symbol])
+      fail($sformatf("channel %0d delivered symbol %0d twice", channel, symbol));
+    if (symbol <= tag_last[channel])
+      fail($sformatf("channel %0d delivered symbol %0d after symbol %0d", channel, symbol, tag_last[channel]));
+    tag_delivered[channel][symbol] = 1'b1;
+    tag_last[channel]              = symbol;
+
+    /* verilator unroll_disable */
+    foreach (tag_closed_from[w])
+      if ((tag_time[channel][symbol][0] >= tag_closed_from[w] && tag_time[channel][symbol][0] < tag_closed_until[w]) ||
+          (tag_time[channel][symbol][1] >= tag_closed_from[w] && tag_time[channel][symbol][1] < tag_closed_until[w]))
+        fail($sformatf("channel %0d delivered symbol %0d, of which a sample was offered during rst_smp_n or its clear pass",
+                       channel, symbol));
+
+    // pairs offered before a reset are discarded, but for those already in the read lookahead
+    if (tag_time[channel][symbol][0] < smp_reset_fall && $realtime > smp_reset_fall)
+      fail($sformatf("channel %0d: symbol %0d offered before rst_smp_n fell was delivered after it",
+                     channel, symbol));
+    if (tag_time[channel][symbol][0] < ch_reset_fall && $realtime > stale_ch_limit && ch_reset_fall > 0.0)
+      fail($sformatf("channel %0d: symbol %0d offered before rst_ch_n fell was delivered %0.1f ns after it",
+                     channel, symbol, $realtime - ch_reset_fall));
+  endfunction
+
+  // ==========================================================================
   // Output scoreboard
   // ==========================================================================
-  typedef enum int {CHECK_NONE, CHECK_MODEL, CHECK_IDS, CHECK_COUNT} check_kind_t;
+  typedef enum int {CHECK_NONE, CHECK_MODEL, CHECK_IDS, CHECK_COUNT, CHECK_TAGS} check_kind_t;
 
   check_kind_t channel_check [32];
   int          model_limit   [32];
@@ -862,6 +973,7 @@ module gismondine_cr_tb;
       CHECK_MODEL: if (out_count[channel] < model_limit[channel])
                      model_compare(channel, tr_i, tr_q, tr_frame_start, tr_header_mode, tr_lock);
       CHECK_IDS:   id_compare(channel, tr_i, tr_q, tr_frame_start, tr_header_mode, tr_lock, second);
+      CHECK_TAGS:  tag_compare(channel, tr_i, tr_q, tr_frame_start, tr_header_mode, tr_lock, second);
       default:     ;
     endcase
     out_count[channel]++;
@@ -2457,8 +2569,165 @@ module gismondine_cr_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Pairing through resets of the other domain
+  // ==========================================================================
+  // The channelizer sends one sample every other clk_ch cycle, sample a of
+  // every channel, then sample b of every channel. It runs on through
+  // rst_smp_n, which does not reset it, and restarts its alternation with
+  // sample a at the second clk_ch edge after rst_ch_n is released.
+  localparam int TAG_CHANNELS = 12;
+
+  bit  tag_stream_on  = 1'b0;
+  bit  tag_streaming  = 1'b0;
+  int  tag_symbol [32];
+  real tag_open_from  [$];
+  real tag_open_until [$];
+
+  task automatic drive_tagged_sample(input int channel, input int half);
+    int symbol;
+    symbol = tag_symbol[channel];
+    if (symbol >= TAG_SYMBOLS) begin
+      fail($sformatf("channel %0d ran out of symbol tags", channel));
+      symbol = TAG_SYMBOLS - 1;
+    end
+    drive_sample(channel, 14'(tag_i(symbol, half)), 14'(tag_q(channel)));
+    tag_time[channel][symbol][half]    = $realtime;
+    tag_offered[channel][symbol][half] = 1'b1;
+  endtask
+
+  // stops only after a complete round, so that every channel expects sample a next
+  task automatic stream_tagged_symbols();
+    int  channel, half;
+    bit  a_sent [32];
+    tag_streaming = 1'b1;
+    channel       = 0;
+    half          = 0;
+    /* verilator unroll_disable */
+    foreach (a_sent[c]) a_sent[c] = 1'b0;
+    while (tag_stream_on || channel != 0 || half != 0) begin
+      if (rst_ch_n !== 1'b1) begin
+        ch_valid = 1'b0;
+        wait (rst_ch_n === 1'b1);
+        /* verilator unroll_disable */
+        for (int c = 0; c < TAG_CHANNELS; c++)
+          if (a_sent[c]) begin
+            a_sent[c] = 1'b0;
+            tag_symbol[c]++;
+          end
+        channel = 0;
+        half    = 0;
+      end else
+        drive_idle_cycle();
+      drive_tagged_sample(channel, half);
+      if (half == 0)
+        a_sent[channel] = 1'b1;
+      else begin
+        a_sent[channel] = 1'b0;
+        tag_symbol[channel]++;
+      end
+      if (channel < TAG_CHANNELS - 1)
+        channel++;
+      else begin
+        channel = 0;
+        half    = 1 - half;
+      end
+    end
+    drive_idle_cycle();
+    tag_streaming = 1'b0;
+  endtask
+
+  // every pair offered inside an open window must be delivered
+  task automatic check_tag_windows(input string label);
+    int missing, expected_pairs;
+    missing        = 0;
+    expected_pairs = 0;
+    /* verilator unroll_disable */
+    for (int c = 0; c < TAG_CHANNELS; c++) begin
+      /* verilator unroll_disable */
+      for (int n = 0; n < tag_symbol[c] && n < TAG_SYMBOLS; n++) begin
+        bit in_window;
+        if (!tag_offered[c][n][0] || !tag_offered[c][n][1])
+          continue;
+        in_window = 1'b0;
+        /* verilator unroll_disable */
+        foreach (tag_open_from[w])
+          if (tag_time[c][n][0] >= tag_open_from[w] && tag_time[c][n][1] <= tag_open_until[w])
+            in_window = 1'b1;
+        if (!in_window)
+          continue;
+        expected_pairs++;
+        if (!tag_delivered[c][n]) begin
+          if (missing < 5)
+            fail($sformatf("%s: channel %0d symbol %0d offered at %0.1f ns with the port open was not delivered",
+                           label, c, n, tag_time[c][n][0]));
+          missing++;
+        end
+      end
+    end
+    /* verilator unroll_disable */
+    for (int c = 0; c < TAG_CHANNELS; c++)
+      if (tag_bad_pairs[c] != 0)
+        fail($sformatf("%s: channel %0d delivered %0d pairs that were not sample a and sample b of one symbol, the first at %0.1f ns",
+                       label, c, tag_bad_pairs[c], tag_first_bad[c]));
+    note($sformatf("%s: %0d pairs offered with the port open, %0d of them missing", label, expected_pairs, missing));
+  endtask
+
+  // rst_smp_n alone six times, then rst_ch_n alone three times, while the channelizer streams
+  task automatic run_reset_smp_pairing();
+    real smp_widths [6];
+    real ch_widths  [3];
+    smp_widths = '{1.0, 7.3, 13.1, 19.6, 25.2, 31.0};
+    ch_widths  = '{2.6, 11.0, 20.4};
+    scoreboard_clear(CHECK_TAGS);
+    tag_clear();
+    tag_open_from.delete();
+    tag_open_until.delete();
+    tag_closed_from.delete();
+    tag_closed_until.delete();
+    /* verilator unroll_disable */
+    foreach (tag_symbol[c]) tag_symbol[c] = 0;
+    tag_open_from.push_back($realtime);
+    tag_stream_on = 1'b1;
+
+    fork
+      stream_tagged_symbols();
+      begin
+        wait_smp_cycles(1000);
+        /* verilator unroll_disable */
+        foreach (smp_widths[n]) begin
+          tag_open_until.push_back($realtime - 150.0);
+          note($sformatf("rst_smp_n low for %0.1f ns", smp_widths[n]));
+          tag_closed_from.push_back($realtime + 5.0);
+          pulse_smp_reset(smp_widths[n]);
+          tag_closed_until.push_back($realtime + CLEAR_PASS_CYCLES * smp_period);
+          tag_open_from.push_back($realtime + SMP_REOPEN_CYCLES * smp_period);
+          wait_smp_cycles(3000 + 37 * n);
+          #(0.11 * n);
+        end
+        /* verilator unroll_disable */
+        foreach (ch_widths[n]) begin
+          tag_open_until.push_back($realtime - 150.0);
+          note($sformatf("rst_ch_n low for %0.1f ns", ch_widths[n]));
+          rst_ch_n       = 1'b0;
+          stale_ch_limit = $realtime + LATENCY_MAX_CYCLES * smp_period;
+          #(ch_widths[n]);
+          rst_ch_n = 1'b1;
+          tag_open_from.push_back($realtime + CH_REOPEN_CYCLES * ch_period);
+          wait_smp_cycles(1500 + 53 * n);
+          #(0.13 * n);
+        end
+        tag_open_until.push_back($realtime);
+        tag_stream_on = 1'b0;
+      end
+    join
+    drain(100, 2000);
+    check_tag_windows("pairing through resets");
+  endtask
+
   task automatic run_reset_smp();
     full_reset();
+    run_reset_smp_pairing();
     scoreboard_clear(CHECK_IDS);
     run_reset_smp_handshake();
     run_reset_smp_stopped_clock();

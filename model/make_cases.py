@@ -148,6 +148,8 @@ class PairRecord:
     frame_pos: int
     locked: int
     missed: int
+    phase: int
+    frequency: int
 
 
 class CaseRun:
@@ -167,10 +169,11 @@ class CaseRun:
     def process(self, channel, sample_a, sample_b):
         state = self.model.channels[channel]
         index = len(self.records[channel])
-        before = (state.state, state.frame_pos)
+        before = (state.state, state.frame_pos, state.phase, state.frequency)
         logged = len(self.model.events)
         self.outputs[channel] += self.model.process_pair(channel, sample_a, sample_b)
-        self.records[channel].append(PairRecord(before[0], before[1], state.locked, state.missed))
+        self.records[channel].append(PairRecord(before[0], before[1], state.locked, state.missed,
+                                                before[2], before[3]))
         for event_channel, text in self.model.events[logged:]:
             self.events[event_channel].append((index, text))
 
@@ -334,6 +337,7 @@ class Case:
         self.counts = {}
         self.data = {}
         self.notes = []
+        self.hex_files = {}
 
     def add(self, channel, signal, count):
         self.signals[channel] = signal
@@ -490,6 +494,12 @@ class Case:
 
         with open(os.path.join(folder, "summary.txt"), "w") as handle:
             handle.write("\n".join(self.summary()) + "\n")
+
+        for name, words in self.hex_files.items():
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write(HEX_HEADER)
+                for word in words:
+                    handle.write("%08x\n" % word)
 
 
 COMMON_NOTES = [
@@ -756,6 +766,39 @@ def case_tracking():
     return case
 
 
+LOOP_WRITE_RATE = 0.640 / CLK_SMP_PERIOD_NS
+
+
+def case_loop_write():
+    case = Case("loop_write", "loop_write: LOOP written while a PN945 channel tracks")
+    header_format = model.FORMATS[model.MODE_PN945]
+    tracked, other, lead = 10, 23, 40
+    count = lead + 3 * header_format.frame_length + header_format.header_length + 60
+    case.add(tracked, Signal(mode=model.MODE_PN945, offset_hz=2300.0, amplitude=2600.0, noise=0.0, seed=3,
+                             phase=0.4, start_pos=header_format.frame_length - lead, held_b=True), count)
+    case.add(other, Signal(mode=model.MODE_NONE, amplitude=2500.0, seed=31), count)
+    order = round_robin_pairs([tracked, other], case.counts)
+    case.run(timed_uniform(samples_in_pair_order(order, case.data), LOOP_WRITE_RATE))
+
+    # state before the first frame start in TRACK, where the bench's loop reference begins
+    records = case.result.records[tracked]
+    start = next(n for n, r in enumerate(records) if r.state == model.TRACK and r.frame_pos == 0)
+    assert records[start - 1].locked
+    case.hex_files["loop.hex"] = [tracked, start, records[start].phase, records[start].frequency & 0xFFFFFF]
+
+    case.notes += COMMON_NOTES
+    case.notes += [
+        "Channel %d carries PN945 frames at +2,300 Hz, noise-free, with both samples of a pair" % tracked,
+        "on the same symbol. Channel %d carries random QPSK and stays in search. The two" % other,
+        "alternate pair by pair at 640 samples per 1000 clk_smp cycles. The bench writes LOOP",
+        "during the header of the frame that starts at pair %d of channel %d, so it compares" % (start, tracked),
+        "that channel with the model up to this pair only and then follows the loop itself,",
+        "from P = %d and F = %d (loop.hex: channel, pair, P, F)." % (
+            records[start].phase, records[start].frequency),
+    ]
+    return case
+
+
 CASES = {
     "acq945": case_acq945,
     "acq420": case_acq420,
@@ -765,6 +808,7 @@ CASES = {
     "slip": case_slip,
     "contention": case_contention,
     "tracking": case_tracking,
+    "loop_write": case_loop_write,
 }
 
 

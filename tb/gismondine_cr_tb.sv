@@ -806,6 +806,226 @@ module gismondine_cr_tb;
   endfunction
 
   // ==========================================================================
+  // Tracking-loop reference for LOOP writes
+  // ==========================================================================
+  // Follows one PN945 channel from a frame start whose P and F the case gives.
+  // Each history is a way to assign the LOOP writes to the channel's pairs, with
+  // the KP and KI shifts allowed to switch at different pairs. A history that
+  // used KP of one LOOP value with KI of another on a pair with e != 0 is mixed
+  // for that write. Only histories that reproduce every delivered sample stay.
+  localparam int LOOP_WRITES       = 16;
+  localparam int LOOP_SETTLE_CYCLES = 16;
+
+  typedef struct {
+    int phase;
+    int frequency;
+    int kp_writes;
+    int ki_writes;
+    int mixed_writes;
+    int mixed_pair;
+    int mixed_kp;
+    int mixed_ki;
+  } loop_history_t;
+
+  int            cos10 [1024];
+  int            sin10 [1024];
+  bit            uniform_header_loop = 1'b0;
+  int            loop_channel        = -1;
+  int            loop_first_pair     = 0;
+  int            loop_start_phase    = 0;
+  int            loop_start_frequency = 0;
+  int            loop_input [$];
+  logic [31:0]   loop_values [LOOP_WRITES + 1];
+  int            loop_requested      = 0;
+  real           loop_ack_time [LOOP_WRITES];
+  int            loop_acked          = 0;
+  loop_history_t loop_histories [$];
+  bit            loop_running        = 1'b0;
+  int            loop_pairs          = 0;
+  int            loop_frame_pos      = 0;
+  int            loop_agree [3];
+  bit            loop_judged         = 1'b0;
+  int            loop_a_i, loop_a_q;
+  real           loop_a_time;
+  bit            loop_lost           = 1'b0;
+  bit            loop_frame_start_seen = 1'b0;
+  int            loop_most_histories = 0;
+
+  function automatic void build_derotator_tables();
+    /* verilator unroll_disable */
+    for (int p = 0; p < 1024; p++) begin
+      cos10[p] = int'($floor(2047.0 * $cos(2.0 * 3.14159265358979323846 * p / 1024.0) + 0.5));
+      sin10[p] = int'($floor(2047.0 * $sin(2.0 * 3.14159265358979323846 * p / 1024.0) + 0.5));
+    end
+  endfunction
+
+  function automatic void derotate(input int xi, input int xq, input int phase, output int yi, output int yq);
+    int p;
+    p  = (phase >>> 14) & 1023;
+    yi = (xi * cos10[p] + xq * sin10[p] + 512) >>> 10;
+    yq = (xq * cos10[p] - xi * sin10[p] + 512) >>> 10;
+  endfunction
+
+  function automatic int loop_gain(input int shift);
+    return (shift >= 24) ? 0 : (1 << shift);
+  endfunction
+
+  function automatic int chip945(input int position);
+    return int'(chips945[((position - 217) % 511 + 511) % 511]);
+  endfunction
+
+  // P and F after a pair with detector output e, for the given shifts
+  function automatic loop_history_t loop_advance(input loop_history_t h, input int e, input int kp, input int ki);
+    loop_history_t next;
+    int            phase_gain, frequency_gain;
+    next = h;
+    if (uniform_header_loop) begin
+      phase_gain     = loop_gain(kp);
+      frequency_gain = loop_gain(ki);
+    end else if (loop_frame_pos < 64) begin
+      phase_gain     = loop_gain(kp + 3);
+      frequency_gain = 0;
+    end else begin
+      phase_gain     = loop_gain(kp);
+      frequency_gain = loop_gain(ki + 2);
+    end
+    next.phase     = (h.phase + 2 * h.frequency + e * phase_gain) & 32'h00FF_FFFF;
+    next.frequency = ((h.frequency + e * frequency_gain) <<< 8) >>> 8;
+    return next;
+  endfunction
+
+  // keeps one history per state, the one with the fewest mixed writes
+  function automatic void loop_keep(ref loop_history_t kept [$], input loop_history_t h);
+    /* verilator unroll_disable */
+    foreach (kept[n])
+      if (kept[n].phase == h.phase && kept[n].frequency == h.frequency &&
+          kept[n].kp_writes == h.kp_writes && kept[n].ki_writes == h.ki_writes) begin
+        if ($countones(h.mixed_writes) < $countones(kept[n].mixed_writes))
+          kept[n] = h;
+        return;
+      end
+    kept.push_back(h);
+  endfunction
+
+  function automatic void loop_pair(input int yi_b, input int yq_b, input bit frame_start);
+    loop_history_t kept [$];
+    loop_history_t grown [$];
+    int            xa_i, xa_q, xb_i, xb_q, e, s, oldest, newest;
+    xa_i = loop_input[4 * loop_pairs];
+    xa_q = loop_input[4 * loop_pairs + 1];
+    xb_i = loop_input[4 * loop_pairs + 2];
+    xb_q = loop_input[4 * loop_pairs + 3];
+
+    if (frame_start !== (loop_frame_pos == 0))
+      fail($sformatf("loop reference: channel %0d pair %0d has frame start %0b at frame_pos %0d",
+                     loop_channel, loop_first_pair + loop_pairs, frame_start, loop_frame_pos));
+
+    // histories that give the delivered samples
+    /* verilator unroll_disable */
+    foreach (loop_histories[n]) begin
+      int ai, aq, bi, bq;
+      derotate(xa_i, xa_q, loop_histories[n].phase, ai, aq);
+      derotate(xb_i, xb_q, (loop_histories[n].phase + loop_histories[n].frequency) & 32'h00FF_FFFF, bi, bq);
+      if (ai == loop_a_i && aq == loop_a_q && bi == yi_b && bq == yq_b)
+        kept.push_back(loop_histories[n]);
+    end
+    if (kept.size() == 0) begin
+      loop_lost = 1'b1;
+      fail($sformatf("loop reference: no history of the LOOP writes gives channel %0d pair %0d (frame_pos %0d, %0d writes requested)",
+                     loop_channel, loop_first_pair + loop_pairs, loop_frame_pos, loop_requested));
+      return;
+    end
+
+    // phase detector on the delivered sample a
+    e = 0;
+    if (loop_frame_pos < 945) begin
+      s = 1 - 2 * chip945(loop_frame_pos);
+      if (s * (loop_a_q - loop_a_i) > 0)
+        e = 1;
+      else if (s * (loop_a_q - loop_a_i) < 0)
+        e = -1;
+    end
+
+    // writes this pair may have used: requested before it left, and all acknowledged well before
+    newest = loop_requested;
+    oldest = 0;
+    /* verilator unroll_disable */
+    for (int w = 0; w < loop_acked; w++)
+      if (loop_ack_time[w] < loop_a_time - LOOP_SETTLE_CYCLES * smp_period)
+        oldest = w + 1;
+    /* verilator unroll_disable */
+    foreach (kept[n]) begin
+      int kp_first, ki_first;
+      kp_first = (kept[n].kp_writes > oldest) ? kept[n].kp_writes : oldest;
+      ki_first = (kept[n].ki_writes > oldest) ? kept[n].ki_writes : oldest;
+      /* verilator unroll_disable */
+      for (int kp_writes = kp_first; kp_writes <= newest; kp_writes++) begin
+        /* verilator unroll_disable */
+        for (int ki_writes = ki_first; ki_writes <= newest; ki_writes++) begin
+          loop_history_t next;
+          next = loop_advance(kept[n], e, int'(loop_values[kp_writes][4:0]), int'(loop_values[ki_writes][12:8]));
+          next.kp_writes = kp_writes;
+          next.ki_writes = ki_writes;
+          if (e != 0 && loop_values[kp_writes] != loop_values[ki_writes]) begin
+            next.mixed_writes |= 1 << ((kp_writes > ki_writes ? kp_writes : ki_writes) - 1);
+            if (next.mixed_pair < 0) begin
+              next.mixed_pair = loop_first_pair + loop_pairs;
+              next.mixed_kp   = int'(loop_values[kp_writes][4:0]);
+              next.mixed_ki   = int'(loop_values[ki_writes][12:8]);
+            end
+          end
+          loop_keep(grown, next);
+        end
+      end
+    end
+    loop_histories = grown;
+    if (loop_histories.size() > loop_most_histories)
+      loop_most_histories = loop_histories.size();
+
+    // agreement counts and the judged header, which may move frame_pos
+    if (loop_frame_pos >= 217 && loop_frame_pos <= 727) begin
+      if (loop_frame_pos == 217) begin
+        loop_agree = '{0, 0, 0};
+        loop_judged = 1'b0;
+      end
+      /* verilator unroll_disable */
+      for (int k = 0; k < 3; k++)
+        if ((1 - 2 * chip945(loop_frame_pos - 1 + k)) * (loop_a_i + loop_a_q) > 0)
+          loop_agree[k]++;
+    end
+    if (loop_frame_pos != 727 || loop_judged)
+      loop_frame_pos = (loop_frame_pos + 1) % 4725;
+    else begin
+      loop_judged = 1'b1;
+      if (loop_agree[0] >= 318 && loop_agree[0] > loop_agree[1] + 16)
+        loop_frame_pos = loop_frame_pos;
+      else if (loop_agree[2] >= 318 && loop_agree[2] > loop_agree[1] + 16)
+        loop_frame_pos = loop_frame_pos + 2;
+      else
+        loop_frame_pos = loop_frame_pos + 1;
+    end
+    loop_pairs++;
+  endfunction
+
+  function automatic void loop_observe(input logic [15:0] yi, input logic [15:0] yq, input bit frame_start,
+                                       input bit second);
+    if (!second) begin
+      if (!loop_running) begin
+        if (frame_start !== 1'b1) begin
+          fail($sformatf("loop reference: channel %0d pair %0d does not start a frame", loop_channel, loop_first_pair));
+          loop_lost = 1'b1;
+        end
+        loop_running = 1'b1;
+      end
+      loop_a_i    = int'($signed(yi));
+      loop_a_q    = int'($signed(yq));
+      loop_a_time = $realtime;
+      loop_frame_start_seen = frame_start;
+    end else if (!loop_lost && 4 * loop_pairs + 3 < loop_input.size())
+      loop_pair(int'($signed(yi)), int'($signed(yq)), loop_frame_start_seen);
+  endfunction
+
+  // ==========================================================================
   // Output scoreboard
   // ==========================================================================
   typedef enum int {CHECK_NONE, CHECK_MODEL, CHECK_IDS, CHECK_COUNT, CHECK_TAGS} check_kind_t;
@@ -969,6 +1189,8 @@ module gismondine_cr_tb;
     last_lock[channel]     = tr_lock;
     last_out_time[channel] = $realtime;
 
+    if (channel == loop_channel && out_count[channel] >= 2 * loop_first_pair)
+      loop_observe(tr_i, tr_q, tr_frame_start, second);
     case (channel_check[channel])
       CHECK_MODEL: if (out_count[channel] < model_limit[channel])
                      model_compare(channel, tr_i, tr_q, tr_frame_start, tr_header_mode, tr_lock);
@@ -2289,6 +2511,151 @@ module gismondine_cr_tb;
     expect_reg(ADDR_DETECT, DETECT_RESET, "DETECT after rst_smp_n");
     expect_reg(ADDR_QUANT, QUANT_RESET, "QUANT after rst_smp_n");
     expect_reg(ADDR_LOOP, LOOP_RESET, "LOOP after rst_smp_n");
+
+    // LOOP written while a channel tracks
+    run_loop_writes();
+  endtask
+
+  // ==========================================================================
+  // Run: registers, LOOP writes against the tracking loop
+  // ==========================================================================
+  // Sixteen writes alternate between LOOP_ALTERNATE and the reset value during
+  // frame_pos 100 to 800 of the tracked channel's header, 43 symbols apart.
+  localparam logic [31:0] LOOP_ALTERNATE = 32'h0000_0A11;
+
+  function automatic bit load_loop_reference(input string name);
+    logic [31:0] words [0:3];
+    int          lines;
+    /* verilator unroll_disable */
+    foreach (words[n]) words[n] = 'x;
+    if (!file_exists({"tests/cases/", name, "/loop.hex"})) begin
+      fail($sformatf("case %s has no loop.hex", name));
+      return 1'b0;
+    end
+    $readmemh({"tests/cases/", name, "/loop.hex"}, words);
+    if ($isunknown(words[3])) begin
+      fail($sformatf("case %s: loop.hex has fewer than four words", name));
+      return 1'b0;
+    end
+    loop_channel         = int'(words[0]);
+    loop_first_pair      = int'(words[1]);
+    loop_start_phase     = int'(words[2]);
+    loop_start_frequency = (int'(words[3]) <<< 8) >>> 8;
+    loop_input.delete();
+    lines = 0;
+    /* verilator unroll_disable */
+    for (int n = 0; n < stimulus_count; n++)
+      if (int'(stimulus[n][36:32]) == loop_channel) begin
+        if (lines >= 2 * loop_first_pair) begin
+          loop_input.push_back(int'($signed(stimulus[n][29:16])));
+          loop_input.push_back(int'($signed(stimulus[n][13:0])));
+        end
+        lines++;
+      end
+    return 1'b1;
+  endfunction
+
+  task automatic write_loop_during_header();
+    wait (loop_running || !play_busy);
+    /* verilator unroll_disable */
+    for (int w = 0; w < LOOP_WRITES && play_busy; w++) begin
+      while (loop_frame_pos < 100 + 43 * w && play_busy && !loop_lost)
+        @(posedge clk_smp);
+      if (!play_busy || loop_lost)
+        break;
+
+      // The trigger follows the channel's own outputs, so each write is moved
+      // by a few more cycles to meet every cycle of the slot grid.
+      repeat ((3 * w) % 8) @(posedge clk_smp);
+      loop_requested = w + 1;
+      reg_write_word(ADDR_LOOP, loop_values[w + 1]);
+      loop_ack_time[w] = reg_ack_rise_time;
+      loop_acked       = w + 1;
+    end
+    if (loop_acked != LOOP_WRITES)
+      fail($sformatf("LOOP writes: %0d of %0d writes made during the header", loop_acked, LOOP_WRITES));
+    else if (loop_frame_pos > 800)
+      fail($sformatf("LOOP writes: the last write ended at frame_pos %0d, past 800", loop_frame_pos));
+  endtask
+
+  task automatic run_loop_writes();
+    string       name;
+    logic [31:0] value;
+    int          best;
+    name = "loop_write";
+    if (!load_case(name) || !load_loop_reference(name))
+      return;
+    build_sweep_tables();
+    build_derotator_tables();
+    loop_values[0] = LOOP_RESET;
+    /* verilator unroll_disable */
+    for (int w = 1; w <= LOOP_WRITES; w++)
+      loop_values[w] = (w % 2 == 1) ? LOOP_ALTERNATE : LOOP_RESET;
+    loop_histories.delete();
+    loop_histories.push_back('{loop_start_phase, loop_start_frequency, 0, 0, 0, -1, 0, 0});
+    loop_requested = 0;
+    loop_acked     = 0;
+    loop_running   = 1'b0;
+    loop_pairs     = 0;
+    loop_frame_pos = 0;
+    loop_lost      = 1'b0;
+
+    full_reset();
+    scoreboard_clear(CHECK_MODEL);
+    model_limit[loop_channel] = 2 * loop_first_pair;
+    player_clear();
+    apply_config();
+    play_retime = 1'b0;
+    fork
+      play_stimulus(0, stimulus_count);
+      write_loop_during_header();
+    join
+    drain(400, 20000);
+
+    // the other channel and the tracked channel's pairs before the writes follow the model
+    /* verilator unroll_disable */
+    for (int c = 0; c < 32; c++) begin
+      int wanted;
+      wanted = (c == loop_channel) ? 2 * loop_first_pair : expected_total[c];
+      if (model_taken[c] != wanted)
+        fail($sformatf("%s: channel %0d matched %0d of the model's %0d samples", name, c, model_taken[c], wanted));
+      if (c != loop_channel && channel_active[c]) begin
+        read_channel_status(c, value);
+        if (value !== final_words[c][63:32])
+          fail($sformatf("%s: CH_STATUS of channel %0d is %08h, model %08h", name, c, value, final_words[c][63:32]));
+      end
+    end
+    if (out_count[loop_channel] != 2 * (loop_first_pair + loop_input.size() / 4))
+      fail($sformatf("%s: channel %0d delivered %0d samples, %0d were offered", name, loop_channel,
+                     out_count[loop_channel], 2 * (loop_first_pair + loop_input.size() / 4)));
+    if (loop_lost)
+      return;
+
+    // a history with every pair on one whole LOOP value must remain
+    best = 0;
+    /* verilator unroll_disable */
+    foreach (loop_histories[n])
+      if ($countones(loop_histories[n].mixed_writes) < $countones(loop_histories[best].mixed_writes))
+        best = n;
+    note($sformatf("%s: %0d pairs of channel %0d followed through %0d LOOP writes, %0d histories at most, %0d at the end",
+                   name, loop_pairs, loop_channel, loop_acked, loop_most_histories, loop_histories.size()));
+    if (loop_histories[best].mixed_writes != 0)
+      fail($sformatf("%s: only histories that mix two LOOP values in one pair fit, for %0d of %0d writes (mask %04h); the first is pair %0d of channel %0d with KP %0d and KI %0d",
+                     name, $countones(loop_histories[best].mixed_writes), LOOP_WRITES,
+                     loop_histories[best].mixed_writes, loop_histories[best].mixed_pair, loop_channel,
+                     loop_histories[best].mixed_kp, loop_histories[best].mixed_ki));
+    if (loop_histories[best].kp_writes != LOOP_WRITES || loop_histories[best].ki_writes != LOOP_WRITES)
+      fail($sformatf("%s: the last LOOP write was not taken by the channel's last pairs", name));
+
+    read_channel_status(loop_channel, value);
+    if (status_state(value) != STATE_TRACK || value[4:3] != 2'b10 || int'(value[21:9]) != loop_frame_pos)
+      fail($sformatf("%s: CH_STATUS of channel %0d is %08h, expected TRACK, PN945, frame_pos %0d",
+                     name, loop_channel, value, loop_frame_pos));
+    reg_read(ADDR_CH_FREQ + 8'(loop_channel), value);
+    if (int'(value) != loop_histories[best].frequency)
+      fail($sformatf("%s: CH_FREQ of channel %0d is %08h, the reference gives %08h", name, loop_channel,
+                     value, loop_histories[best].frequency));
+    expect_reg(ADDR_LOOP, LOOP_RESET, "LOOP after the writes");
   endtask
 
   // ==========================================================================
@@ -3510,7 +3877,7 @@ module gismondine_cr_tb;
 
   function automatic real watchdog_ns();
     case (test_name)
-      "registers":         return 60000.0;
+      "registers":         return 250000.0;
       "clock_controllers": return 20000.0;
       "reset_sweep":       return 400000.0;
       default:             return 3000000.0;
@@ -3523,6 +3890,7 @@ module gismondine_cr_tb;
     debug_trace = $test$plusargs("trace");
     void'($value$plusargs("max_fail=%d", print_limit));
     same_channel_runs = $test$plusargs("same_channel_runs");
+    uniform_header_loop = $test$plusargs("uniform_header_loop");
 `ifdef GISMONDINE_PROBES
     void'($value$plusargs("forward_minimum=%d", forward_minimum));
 `endif

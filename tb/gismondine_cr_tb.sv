@@ -1318,12 +1318,44 @@ module gismondine_cr_tb;
       drive_idle_cycle();
   endtask
 
+  // A sample b whose sample a came before from_time may have lost its pair to
+  // the closed port.
+  // whole pairs on all channels in turn, one sample every other clk_ch cycle
+  bit id_stream_on  = 1'b0;
+  bit id_streaming  = 1'b0;
+
+  task automatic stream_id_pairs();
+    int channel;
+    channel      = 0;
+    id_streaming = 1'b1;
+    while (id_stream_on) begin
+      int a, b;
+      drive_idle_cycle();
+      a = new_id(channel, 1'b0, 1'b0);
+      drive_sample(channel, 14'(id_i(a)), 14'(id_q(a)));
+      id_time[a] = $realtime;
+      drive_idle_cycle();
+      b = new_id(channel, 1'b1, 1'b0);
+      drive_sample(channel, 14'(id_i(b)), 14'(id_q(b)));
+      id_time[b] = $realtime;
+      channel = (channel + 1) % 32;
+    end
+    drive_idle_cycle();
+    id_streaming = 1'b0;
+  endtask
+
+  task automatic stop_id_stream();
+    id_stream_on = 1'b0;
+    wait (!id_streaming);
+  endtask
+
   function automatic int undelivered_since(input real from_time, input string what);
     int missing;
     missing = 0;
     /* verilator unroll_disable */
     for (int id = 0; id < next_id; id++)
-      if (!id_free[id] && id_time[id] >= from_time && !id_delivered[id]) begin
+      if (!id_free[id] && id_time[id] >= from_time && !id_delivered[id] &&
+          !(id_second[id] && id > 0 && id_time[id - 1] < from_time)) begin
         if (missing < 5)
           fail($sformatf("%s: sample %0d of channel %0d offered at %0.3f ns was not delivered",
                          what, id, id_channel[id], id_time[id]));
@@ -2663,12 +2695,17 @@ module gismondine_cr_tb;
   // ==========================================================================
   int sweep_trials = 0;
 
-  // one reset pulse while about 20 pairs wait in the buffer
+  // one reset pulse while about 20 pairs wait in the buffer, the channelizer
+  // streaming on through rst_smp_n
   task automatic reset_trial(input bit on_smp, input real phase, input real width);
     real reopen_time;
     int  missing;
     send_id_burst(57, 0, 31, 1.0);
     if (on_smp) begin
+      id_stream_on = 1'b1;
+      fork
+        stream_id_pairs();
+      join_none
       @(posedge clk_smp);
       #(phase);
       rst_smp_n = 1'b0;
@@ -2676,6 +2713,7 @@ module gismondine_cr_tb;
       rst_smp_n = 1'b1;
       reopen_time = $realtime + SMP_REOPEN_CYCLES * smp_period;
       wait_smp_cycles(SMP_REOPEN_CYCLES + 1);
+      stop_id_stream();
     end else begin
       @(posedge clk_ch);
       #(phase);
@@ -2813,7 +2851,8 @@ module gismondine_cr_tb;
     expect_held_access("request raised in the clear pass", 32'd22);
   endtask
 
-  // rst_smp_n with clk_smp stopped while reg_ack and tr_valid are high
+  // rst_smp_n with clk_smp stopped while reg_ack and tr_valid are high, the
+  // channelizer streaming on
   task automatic run_reset_smp_stopped_clock();
     logic [31:0] value;
     int          attempts;
@@ -2826,6 +2865,10 @@ module gismondine_cr_tb;
         reg_wait_ack(value);
       end
     join
+    id_stream_on = 1'b1;
+    fork
+      stream_id_pairs();
+    join_none
     attempts = 0;
     do begin
       smp_stop = 1'b1;
@@ -2866,6 +2909,7 @@ module gismondine_cr_tb;
       fail($sformatf("read held across the reset returned %08h", reg_rdata));
     reg_lower();
     wait_smp_cycles(SMP_REOPEN_CYCLES);
+    stop_id_stream();
     send_id_burst(40, 0, 31, NOMINAL_PER_CH_CYCLE);
     drain(100, 3000);
     void'(undelivered_since(smp_reset_rise + SMP_REOPEN_CYCLES * smp_period, "after stopped-clock reset"));
@@ -2901,8 +2945,6 @@ module gismondine_cr_tb;
               done = 1'b1;
           end
           if (done) begin
-            play_pause_request = 1'b1;
-            wait (play_paused);
             if (round == 0)
               note($sformatf("rst_smp_n during a capture (%0d captures, %0d sweeps)", captures, sweeps));
             else
@@ -2911,9 +2953,17 @@ module gismondine_cr_tb;
             if (round == 1) hit_sweep   = 1'b1;
             /* verilator unroll_disable */
             foreach (channel_check[c]) channel_check[c] = CHECK_COUNT;
+
+            // The player runs on through rst_smp_n and pauses at a pair boundary in
+            // the clear pass, so that the replay that follows starts from clean state.
             #0.6;
             smp_reset_at($realtime, 4.0);
-            wait_smp_cycles(CLEAR_PASS_CYCLES + 5);
+            play_pause_request = 1'b1;
+            wait (play_paused);
+            if (smp_cycle - smp_release_cycle >= CLEAR_PASS_CYCLES)
+              fail($sformatf("%s: the player paused only %0d cycles after rst_smp_n rose", name,
+                             smp_cycle - smp_release_cycle));
+            wait_smp_cycles(CLEAR_PASS_CYCLES + 5 - int'(smp_cycle - smp_release_cycle));
             expect_reg(ADDR_STATUS, 32'd0, "STATUS after the clear pass");
             /* verilator unroll_disable */
             for (int c = 0; c < 32; c++)

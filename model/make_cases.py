@@ -724,7 +724,7 @@ def case_workload():
     return case
 
 
-TRACKING_FRAMES = {model.MODE_PN420: 30, model.MODE_PN945: 15}
+TRACKING_PN420_FRAMES = 30
 TRACKING_RATE = 0.62
 
 
@@ -735,7 +735,7 @@ def case_tracking():
         (21, model.MODE_PN945, -934.0, 9 / 16, 100),
     ]
     pn420 = model.FORMATS[model.MODE_PN420]
-    count = 40 + (2 + TRACKING_FRAMES[model.MODE_PN420]) * pn420.frame_length + 60
+    count = 40 + (2 + TRACKING_PN420_FRAMES) * pn420.frame_length + 60
     for channel, mode, offset_hz, cycle, lead in channels:
         header_format = model.FORMATS[mode]
         signal = Signal(mode=mode, offset_hz=offset_hz, amplitude=2600.0, noise=0.0, seed=1,
@@ -753,7 +753,7 @@ def case_tracking():
         "pair by pair at %.2f samples per clk_ch cycle, %d pairs each, so the PN420 channel" % (
             TRACKING_RATE, count),
         "tracks for %d frames and the PN945 channel, starting %d symbols before a header, for" % (
-            TRACKING_FRAMES[model.MODE_PN420], channels[1][4]),
+            TRACKING_PN420_FRAMES, channels[1][4]),
         "about %d. Starting carrier phases are 1/16 cycle (PN420) and 9/16 cycle (PN945)." % (
             (count - channels[1][4]) // model.FORMATS[model.MODE_PN945].frame_length - 2),
         "",
@@ -780,7 +780,7 @@ def case_loop_write():
     order = round_robin_pairs([tracked, other], case.counts)
     case.run(timed_uniform(samples_in_pair_order(order, case.data), LOOP_WRITE_RATE))
 
-    # state before the first frame start in TRACK, where the bench's loop reference begins
+    # start of the bench's loop reference
     records = case.result.records[tracked]
     start = next(n for n, r in enumerate(records) if r.state == model.TRACK and r.frame_pos == 0)
     assert records[start - 1].locked

@@ -702,13 +702,13 @@ module gismondine_cr_tb;
   // search and the tag survives the derotation with phase 0.
   localparam int TAG_SYMBOLS = 1000;
 
-  real tag_time      [32][TAG_SYMBOLS][2];
-  bit  tag_offered   [32][TAG_SYMBOLS][2];
-  bit  tag_delivered [32][TAG_SYMBOLS];
-  int  tag_last      [32];
-  int  tag_pending   [32];
-  int  tag_bad_pairs [32];
-  real tag_first_bad [32];
+  real tag_time         [32][TAG_SYMBOLS][2];
+  bit  tag_offered      [32][TAG_SYMBOLS][2];
+  bit  tag_delivered    [32][TAG_SYMBOLS];
+  int  tag_last         [32];
+  int  tag_pending      [32];
+  int  tag_bad_pairs    [32];
+  real tag_first_bad    [32];
   real tag_closed_from  [$];
   real tag_closed_until [$];
 
@@ -796,7 +796,7 @@ module gismondine_cr_tb;
         fail($sformatf("channel %0d delivered symbol %0d, of which a sample was offered during rst_smp_n or its clear pass",
                        channel, symbol));
 
-    // pairs offered before a reset are discarded, but for those already in the read lookahead
+    // pairs offered before a reset are discarded, the read lookahead aside
     if (tag_time[channel][symbol][0] < smp_reset_fall && $realtime > smp_reset_fall)
       fail($sformatf("channel %0d: symbol %0d offered before rst_smp_n fell was delivered after it",
                      channel, symbol));
@@ -809,12 +809,17 @@ module gismondine_cr_tb;
   // Tracking-loop reference for LOOP writes
   // ==========================================================================
   // Follows one PN945 channel from a frame start whose P and F the case gives.
-  // Each history is a way to assign the LOOP writes to the channel's pairs, with
-  // the KP and KI shifts allowed to switch at different pairs. A history that
-  // used KP of one LOOP value with KI of another on a pair with e != 0 is mixed
-  // for that write. Only histories that reproduce every delivered sample stay.
-  localparam int LOOP_WRITES       = 16;
+  // A history assigns the LOOP writes to the channel's pairs, and its KP and KI
+  // shifts may switch at different pairs. A pair with e != 0 that takes KP of
+  // one value and KI of another makes the history mixed for that write. Only
+  // histories that reproduce every delivered sample are kept.
+  localparam int LOOP_WRITES        = 16;
   localparam int LOOP_SETTLE_CYCLES = 16;
+  localparam int PN945_HEADER       = 945;
+  localparam int PN945_FIRST_PN     = 217;
+  localparam int PN945_LAST_PN      = 727;
+  localparam int PN945_FRAME        = 4725;
+  localparam int PN945_PASS_COUNT   = 318;
 
   typedef struct {
     int phase;
@@ -829,27 +834,27 @@ module gismondine_cr_tb;
 
   int            cos10 [1024];
   int            sin10 [1024];
-  bit            uniform_header_loop = 1'b0;
-  int            loop_channel        = -1;
-  int            loop_first_pair     = 0;
-  int            loop_start_phase    = 0;
-  int            loop_start_frequency = 0;
+  bit            uniform_header_loop   = 1'b0;
+  int            loop_channel          = -1;
+  int            loop_first_pair       = 0;
+  int            loop_start_phase      = 0;
+  int            loop_start_frequency  = 0;
   int            loop_input [$];
   logic [31:0]   loop_values [LOOP_WRITES + 1];
-  int            loop_requested      = 0;
+  int            loop_requested        = 0;
   real           loop_ack_time [LOOP_WRITES];
-  int            loop_acked          = 0;
+  int            loop_acked            = 0;
   loop_history_t loop_histories [$];
-  bit            loop_running        = 1'b0;
-  int            loop_pairs          = 0;
-  int            loop_frame_pos      = 0;
+  bit            loop_running          = 1'b0;
+  int            loop_pairs            = 0;
+  int            loop_frame_pos        = 0;
   int            loop_agree [3];
-  bit            loop_judged         = 1'b0;
+  bit            loop_judged           = 1'b0;
   int            loop_a_i, loop_a_q;
   real           loop_a_time;
-  bit            loop_lost           = 1'b0;
   bit            loop_frame_start_seen = 1'b0;
-  int            loop_most_histories = 0;
+  bit            loop_lost             = 1'b0;
+  int            loop_most_histories   = 0;
 
   function automatic void build_derotator_tables();
     /* verilator unroll_disable */
@@ -871,7 +876,7 @@ module gismondine_cr_tb;
   endfunction
 
   function automatic int chip945(input int position);
-    return int'(chips945[((position - 217) % 511 + 511) % 511]);
+    return int'(chips945[((position - PN945_FIRST_PN) % 511 + 511) % 511]);
   endfunction
 
   // P and F after a pair with detector output e, for the given shifts
@@ -910,7 +915,7 @@ module gismondine_cr_tb;
   function automatic void loop_pair(input int yi_b, input int yq_b, input bit frame_start);
     loop_history_t kept [$];
     loop_history_t grown [$];
-    int            xa_i, xa_q, xb_i, xb_q, e, s, oldest, newest;
+    int            xa_i, xa_q, xb_i, xb_q, e, s, oldest, newest, change;
     xa_i = loop_input[4 * loop_pairs];
     xa_q = loop_input[4 * loop_pairs + 1];
     xb_i = loop_input[4 * loop_pairs + 2];
@@ -938,7 +943,7 @@ module gismondine_cr_tb;
 
     // phase detector on the delivered sample a
     e = 0;
-    if (loop_frame_pos < 945) begin
+    if (loop_frame_pos < PN945_HEADER) begin
       s = 1 - 2 * chip945(loop_frame_pos);
       if (s * (loop_a_q - loop_a_i) > 0)
         e = 1;
@@ -983,9 +988,9 @@ module gismondine_cr_tb;
       loop_most_histories = loop_histories.size();
 
     // agreement counts and the judged header, which may move frame_pos
-    if (loop_frame_pos >= 217 && loop_frame_pos <= 727) begin
-      if (loop_frame_pos == 217) begin
-        loop_agree = '{0, 0, 0};
+    if (loop_frame_pos >= PN945_FIRST_PN && loop_frame_pos <= PN945_LAST_PN) begin
+      if (loop_frame_pos == PN945_FIRST_PN) begin
+        loop_agree  = '{0, 0, 0};
         loop_judged = 1'b0;
       end
       /* verilator unroll_disable */
@@ -993,17 +998,15 @@ module gismondine_cr_tb;
         if ((1 - 2 * chip945(loop_frame_pos - 1 + k)) * (loop_a_i + loop_a_q) > 0)
           loop_agree[k]++;
     end
-    if (loop_frame_pos != 727 || loop_judged)
-      loop_frame_pos = (loop_frame_pos + 1) % 4725;
-    else begin
+    change = 0;
+    if (loop_frame_pos == PN945_LAST_PN && !loop_judged) begin
       loop_judged = 1'b1;
-      if (loop_agree[0] >= 318 && loop_agree[0] > loop_agree[1] + 16)
-        loop_frame_pos = loop_frame_pos;
-      else if (loop_agree[2] >= 318 && loop_agree[2] > loop_agree[1] + 16)
-        loop_frame_pos = loop_frame_pos + 2;
-      else
-        loop_frame_pos = loop_frame_pos + 1;
+      if (loop_agree[0] >= PN945_PASS_COUNT && loop_agree[0] > loop_agree[1] + 16)
+        change = -1;
+      else if (loop_agree[2] >= PN945_PASS_COUNT && loop_agree[2] > loop_agree[1] + 16)
+        change = 1;
     end
+    loop_frame_pos = (loop_frame_pos + 1 + change) % PN945_FRAME;
     loop_pairs++;
   endfunction
 
@@ -1318,8 +1321,6 @@ module gismondine_cr_tb;
       drive_idle_cycle();
   endtask
 
-  // A sample b whose sample a came before from_time may have lost its pair to
-  // the closed port.
   // whole pairs on all channels in turn, one sample every other clk_ch cycle
   bit id_stream_on  = 1'b0;
   bit id_streaming  = 1'b0;
@@ -1349,6 +1350,8 @@ module gismondine_cr_tb;
     wait (!id_streaming);
   endtask
 
+  // A sample b whose sample a came before from_time may have lost its pair to
+  // the closed port.
   function automatic int undelivered_since(input real from_time, input string what);
     int missing;
     missing = 0;
@@ -2995,9 +2998,8 @@ module gismondine_cr_tb;
   // sample a at the second clk_ch edge after rst_ch_n is released.
   localparam int TAG_CHANNELS = 12;
 
-  bit  tag_stream_on  = 1'b0;
-  bit  tag_streaming  = 1'b0;
-  int  tag_symbol [32];
+  bit  tag_stream_on = 1'b0;
+  int  tag_symbol     [32];
   real tag_open_from  [$];
   real tag_open_until [$];
 
@@ -3017,15 +3019,16 @@ module gismondine_cr_tb;
   task automatic stream_tagged_symbols();
     int  channel, half;
     bit  a_sent [32];
-    tag_streaming = 1'b1;
-    channel       = 0;
-    half          = 0;
+    channel = 0;
+    half    = 0;
     /* verilator unroll_disable */
     foreach (a_sent[c]) a_sent[c] = 1'b0;
     while (tag_stream_on || channel != 0 || half != 0) begin
       if (rst_ch_n !== 1'b1) begin
         ch_valid = 1'b0;
         wait (rst_ch_n === 1'b1);
+
+        // symbols cut by the reset are abandoned
         /* verilator unroll_disable */
         for (int c = 0; c < TAG_CHANNELS; c++)
           if (a_sent[c]) begin
@@ -3051,7 +3054,6 @@ module gismondine_cr_tb;
       end
     end
     drive_idle_cycle();
-    tag_streaming = 1'b0;
   endtask
 
   // every pair offered inside an open window must be delivered

@@ -724,24 +724,28 @@ def case_workload():
     return case
 
 
-TRACKING_PN420_FRAMES = 30
+TRACKING_FRAMES = {model.MODE_PN420: 30, model.MODE_PN945: 15}
 TRACKING_RATE = 0.62
 
 
 def case_tracking():
-    case = Case("tracking", "tracking: a PN420 and a PN945 channel pulled in to their carrier by the loop")
+    case = Case("tracking", "tracking: PN420 and PN945 channels pulled in to their carrier by the loop")
     channels = [
         (6, model.MODE_PN420, 5126.0, 1 / 16, 40),
         (21, model.MODE_PN945, -934.0, 9 / 16, 100),
+        (25, model.MODE_PN945, -934.0, 0.0, 160),
     ]
-    pn420 = model.FORMATS[model.MODE_PN420]
-    count = 40 + (2 + TRACKING_PN420_FRAMES) * pn420.frame_length + 60
     for channel, mode, offset_hz, cycle, lead in channels:
         header_format = model.FORMATS[mode]
+        longest_lead = max(c[4] for c in channels if c[1] == mode)
+        count = longest_lead + (2 + TRACKING_FRAMES[mode]) * header_format.frame_length + 60
         signal = Signal(mode=mode, offset_hz=offset_hz, amplitude=2600.0, noise=0.0, seed=1,
                         phase=2 * np.pi * cycle, start_pos=header_format.frame_length - lead, held_b=True)
         case.add(channel, signal, count)
-    order = round_robin_pairs([c[0] for c in channels], case.counts)
+
+    # One channel alone gets every other slot only, so the PN945 channels share the other slots.
+    groups = {"L": [channels[0][0]], "X": [c[0] for c in channels[1:]]}
+    order = pattern_pairs(["L", "X"], groups, case.counts)
     case.run(timed_uniform(samples_in_pair_order(order, case.data), TRACKING_RATE))
 
     hertz_per_step = 2 * SYMBOL_RATE / 2 ** model.PHASE_BITS
@@ -749,20 +753,19 @@ def case_tracking():
     case.notes += [
         "Headers carry the chips of every frame at the same PN phase, 2600 per component, and",
         "the body random QPSK at the same level, with no noise. Both samples of a pair carry the",
-        "same symbol, each turned by the carrier at its own time. The two channels alternate",
-        "pair by pair at %.2f samples per clk_ch cycle, %d pairs each, so the PN420 channel" % (
-            TRACKING_RATE, count),
-        "tracks for %d frames and the PN945 channel, starting %d symbols before a header, for" % (
-            TRACKING_PN420_FRAMES, channels[1][4]),
-        "about %d. Starting carrier phases are 1/16 cycle (PN420) and 9/16 cycle (PN945)." % (
-            (count - channels[1][4]) // model.FORMATS[model.MODE_PN945].frame_length - 2),
+        "same symbol, each turned by the carrier at its own time. Every other pair is one of the",
+        "PN420 channel, the pairs between alternate between the PN945 channels, at %.2f samples" % TRACKING_RATE,
+        "per clk_ch cycle. Each channel starts the given number of symbols before a header, and",
+        "the channels of a mode end together, at least 60 pairs after %d frames in TRACK (PN420)" % (
+            TRACKING_FRAMES[model.MODE_PN420]),
+        "or %d (PN945)." % TRACKING_FRAMES[model.MODE_PN945],
         "",
-        "Final frequency error (CH_FREQ in Hz less the offset):",
-        "",
+        "channel  mode   offset      carrier phase  lead  final error",
     ]
-    for channel, mode, offset_hz, _, _ in channels:
+    for channel, mode, offset_hz, cycle, lead in channels:
         error = case.result.model.channels[channel].frequency * hertz_per_step - offset_hz
-        case.notes.append("channel %-2d %s %+.1f Hz" % (channel, model.MODE_NAMES[mode], error))
+        case.notes.append("%-8d %-6s %+6.0f Hz  %5.4f cycle   %4d  %+.1f Hz" % (
+            channel, model.MODE_NAMES[mode], offset_hz, cycle, lead, error))
     return case
 
 

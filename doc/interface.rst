@@ -190,8 +190,8 @@ register write of DETECT, QUANT, LOOP          takes effect for the pairs of the
 fifth channel wanting a header slot            it stays DETECTED and tries again at its next frame's PN start; slots go to
                                                the channel whose PN start is processed first, lowest free slot
 header capture against the bank on one macro   capture writes first; the bank reads ahead and never stalls a pair
-same-channel pairs back to back                a run of two costs no slot and is sustained indefinitely at 1% above nominal;
-                                               a run of three costs one idle slot, so unbroken runs of three exceed capacity
+same-channel pairs back to back                no slot is lost while no channel has more than two of any four consecutive
+                                               pairs; other orders can lose slots (X X Y repeated loses one in four)
 two pairs of one channel in the lookahead      taken in order; never in consecutive slots
 full crossing buffer                           the arriving pair is dropped, overflow set, its channel marked lost
 access in the first cycle after a reset ends   served normally (section 5)
@@ -204,7 +204,8 @@ sweep result against the frame start           applied at the first frame_pos 0 
 ============
 
 The block sustains the nominal rate, 500 samples per 1000 clk_smp cycles, plus
-33% for any channel order with runs of at most two pairs per channel. The
-workload run of the testbench offers 505 samples per 1000 cycles (1% above
-nominal) and reports the delivered rate as FIGURE samples_per_kcycle, with a
-goal of at least 500 and no sample lost.
+33% for any channel order in which no channel has more than two of any four
+consecutive pairs. Other orders can cost slots: X X Y repeated costs one slot
+in four. The workload run of the testbench offers 505 samples per 1000 cycles
+(1% above nominal) and reports the delivered rate as FIGURE
+samples_per_kcycle, with a goal of at least 500 and no sample lost.

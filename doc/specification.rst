@@ -193,9 +193,13 @@ the slot right after a pair of channel c. Every pair thus sees the complete
 result of the previous pair of its channel, the loop is sequential per channel,
 and the reference model needs no slot timing.
 
-A run of two pairs of one channel costs no slot. A run of three costs one idle
-slot, so the longest same-channel run sustained indefinitely at 1% above the
-nominal rate is two. The interface specification gives the figures.
+A slot with pairs waiting stays idle only where one channel has three of four
+consecutive pairs. An order in which no channel has more than two of any four
+consecutive pairs therefore loses no slot. Other orders can lose slots. The
+order X X Y repeated loses one slot in four and so carries 0.75 pairs per slot,
+less than the 0.758 that 1% above nominal needs. Runs of three of each channel
+in turn (X X X Y Y Y Z Z Z) lose one slot at the start and none after. The
+interface specification gives the figures.
 
 The state RAM (64x256, single port) holds one 256-bit entry per channel
 (entries 32 to 63 are unused). Within every slot, cycle 0 reads the entry of the

@@ -68,7 +68,9 @@ may differ from the input, because the slot pipeline can take the younger of
 the two oldest pairs (section 6). tr_frame_start is high on sample a of the pair
 that carries the first header symbol of a frame, in every state but search.
 tr_header_mode is 01 for PN420, 10 for PN945 and 00 while the channel searches.
-tr_lock is high while the channel tracks and its last judged header passed.
+tr_lock is the channel's locked bit. It rises when a header passes in TRACK
+and falls when the channel returns to search, so one failed header leaves it
+high.
 
 The latency from the ch\_ pins to the tr\_ pins is not fixed, because of the
 clock crossing and the slot grid. It is at most 60 clk_smp cycles for a pair

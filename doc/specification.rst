@@ -469,8 +469,8 @@ PN420    255    {s[0] ^ s[2] ^ s[3] ^ s[4], s[7:1]}     255
 
 Header symbol h (0 <= h < Ng) carries chip c(h) = m((h - N1) mod Np), sent as
 (1 - 2·c)·(1 + j). The pre- and postambles are therefore the cyclic extension
-of the PN part. The header's PN phase is taken as the same in every frame, as in
-"A new carrier recovery method suitable for the DTMB system", section 2.
+of the PN part. The block acquires headers whose PN phase is the same in every
+frame. A header whose phase changes from frame to frame is not acquired.
 
 6.4 Coarse angle and NCO frequency
 ----------------------------------

@@ -333,7 +333,9 @@ keeps its last value after the slot is freed.
 A channel returns to search when a pair arrives with its lost bit, when it is
 marked by a clk_ch reset (3.2), when it holds a slot that is no longer its own
 (6.6), and after two failed headers in TRACK. Return to search happens before the
-pair is processed in the first three cases and after it in the last. It sets
+pair is processed in the first three cases and after it in the last. In the
+first three cases the pair already leaves with the search state: tr_header_mode
+00, tr_lock 0, tr_frame_start 0 and phase 0. Return to search sets
 SEARCH, mode 0, F = P = 0, locked = missed = 0, clears the peak and frees and
 cancels an owned slot. The correlation sums and the history are kept.
 

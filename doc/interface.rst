@@ -113,8 +113,11 @@ address    name        type  reset          fields
 =========  ==========  ====  =============  ==========================================
 
 The overflow bit is set in the clk_ch domain and cleared only by rst_ch_n. LOST
-and PAIRS are cleared by rst_smp_n. The register values in DETECT, QUANT and
-LOOP are cleared to their reset values by rst_smp_n.
+and PAIRS are cleared by rst_smp_n. A channel's lost flag is cleared only by
+rst_ch_n and by the pair that carries it, so a drop before rst_smp_n can mark
+that channel's first pair after it, which LOST then counts. The register
+values in DETECT, QUANT and LOOP are cleared to their reset values by
+rst_smp_n.
 
 The fields of CH_STATUS are as follows.
 

@@ -153,7 +153,8 @@ sample offered before then is discarded. The first sample after the port opens
 is a sample a of its channel. Every pair written after the port opens is
 delivered once, and no pair is delivered twice. Up to two pairs that the read
 side had already taken into its lookahead when the reset began may still be
-delivered. Pairs still in the buffer are discarded.
+delivered. Each is processed before or after the return to search of all 32
+channels (order free). Pairs still in the buffer are discarded.
 
 A register access is served from the first clk_smp cycle after the clear pass
 ends. A reg_req that is still high at that moment, including one raised before

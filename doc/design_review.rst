@@ -103,7 +103,7 @@ model's own tests (``model/test_model.py``) and of the project's scripts.
        acquire.
      - serious
      - A return to search frees and cancels the slot; a slot whose owner sends
-       no pair for 4096 cycles is freed.
+       no pair for about 4,100 cycles is freed (specification 6.6).
      - overflow
    * - C4
      - A register access caught by rst_smp_n leaves the master waiting for

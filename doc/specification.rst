@@ -512,10 +512,31 @@ bits.
 6.6 Slot watchdog
 -----------------
 
-Each owned slot has a counter that every pair of its owner clears. A slot whose
-owner sends no pair for 4096 cycles is freed and its capture or sweep
-cancelled (a freed slot can be claimed once its cancel has been sent), so that a channel the channelizer stops sending during its capture
-cannot hold a slot forever. The owner returns to search at its next pair.
+Each owned header slot has a counter that every pair of its owner clears, so
+that a channel the channelizer stops sending during its capture cannot hold a
+header slot forever. When the counter reaches 4096 the header slot is freed
+and its capture or sweep cancelled. The owner returns to search at its next
+pair (5.5).
+
+The table gives the edges on the slot grid of 5.3, in cycles from the start of
+the slot of the owner's last pair (cycle 0 of section 8). A pair of the owner
+whose slot starts no later than the first figure keeps the header slot, and
+one whose slot starts at the second figure or later finds it freed. A claim
+clears the counter seven cycles later than a pair does, so the edges after the
+pair that made the claim lie later.
+
+==================================  ========  ==========  ==========  ==============
+owner's last pair                   kept to   freed from  reads free  claimable from
+==================================  ========  ==========  ==========  ==============
+a pair that held the header slot    4,098     4,101       4,096       4,097
+the pair that claimed it            4,104     4,107       4,103       4,104
+==================================  ========  ==========  ==========  ==============
+
+The header slot reads free (STATUS[7:4]) from the cycle given, and its cancel
+is sent to the correlator bank in the next cycle. A claim by another channel
+in that cycle or later takes the header slot, and a claim one cycle earlier
+does not. Cancels leave one per cycle, lowest header slot first, so a header
+slot freed together with a lower one becomes claimable a cycle later.
 
 7 Memories
 ==========

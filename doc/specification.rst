@@ -321,9 +321,33 @@ code   state      action per pair
 =====  =========  ===============================================================
 
 N1 is 82 for PN420 and 217 for PN945, Np is 255 and 511, Ng is 420 and 945, and
-the frame length FL is Ng + 3780. frame_pos counts modulo FL. With six lanes
-the sweep of 5.6 takes about 5,300 cycles for PN420 and 20,900 for PN945. At
-the nominal rate a PN945 channel reaches its next frame start about 512,000
+the frame length FL is Ng + 3780. frame_pos counts modulo FL.
+
+A sweep of P passes (5.6) takes P·(Np + LANES) + LANES + 9 cycles. Each pass
+loads the lanes' steps in LANES cycles and then reads the Np header samples,
+and after the last pass LANES + 9 cycles pick the result. A sweep alone in the
+bank holds STATUS[8] high for exactly this time. The table gives the lengths.
+
+=====  =====  ======  ======
+mode   lanes  passes  cycles
+=====  =====  ======  ======
+PN420  6      20      5,235
+PN945  6      40      20,695
+PN420  12     10      2,691
+PN945  12     20      10,481
+=====  =====  ======  ======
+
+A sweep starts three cycles after its last header sample is captured, in
+cycle 9 of the pair at frame_pos N1 + Np - 1 (section 8), unless another sweep
+is running. A queued sweep starts once the running one has read its last
+sample, LANES + 8 cycles before that sweep's end, so STATUS[8] stays high
+between them. A sweep ends in the cycle in which it writes its result, which
+is the first cycle with STATUS[8] low when no sweep follows, and the result
+can be read from the next cycle. A pair at frame_pos 0 reads it in cycle 4, so
+it applies the result if its slot starts no earlier than three cycles before
+the sweep's end.
+
+At the nominal rate a PN945 channel reaches its next frame start about 512,000
 cycles after its capture ends, so four queued sweeps finish long before.
 A result that is not ready at frame_pos 0 is applied one frame later, which the
 reference model does not follow, so testbench cases that feed channels faster

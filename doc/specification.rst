@@ -601,7 +601,7 @@ after its state read, including forwarding around the state RAM.
 cycle      stage
 =========  ==============================================================
 -6         slot rule picks the pair, symbol counts of both candidates read
--5         pair issued, force flag read, slot watchdog cleared
+-5         pair issued, force flag read, slot watchdog cleared in cycles -4 to -2
 -5, -4     history tap addresses and access schedule
 -3 to -1   history reads and word merge, one slot ahead of the state read
 0          state RAM read issued

@@ -154,9 +154,9 @@ at most 300 clk_smp cycles after rst_smp_n rises, provided both clocks run. A
 sample offered before then is discarded but keeps its place in its channel's
 a/b alternation, so a channelizer that streams through a reset of the clk_smp
 domain stays paired in step. Every pair whose samples both arrive after the
-port opens is delivered once, and no pair is delivered twice. Up to two pairs that the read
-side had already taken into its lookahead when the reset began may still be
-delivered. Each is processed before or after the return to search of all 32
+port opens is delivered once, and no pair is delivered twice. Up to two pairs
+that the read side had already taken into its lookahead when the reset began
+may still be delivered. Each is processed before or after the return to search of all 32
 channels (order free). Pairs still in the buffer are discarded.
 
 A register access is served from the first clk_smp cycle after the clear pass

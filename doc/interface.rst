@@ -70,7 +70,9 @@ may differ from the input, because the slot pipeline can take the younger of
 the two oldest pairs (section 6). tr_frame_start is high on sample a of the pair
 that carries the first header symbol of a frame, in every state but search.
 tr_header_mode is 01 for PN420, 10 for PN945 and 00 while the channel searches.
-tr_lock is high while the channel tracks and its last judged header passed.
+tr_lock is the channel's locked bit. It rises when a header passes in TRACK
+and falls when the channel returns to search, so one failed header leaves it
+high.
 
 The latency from the ch\_ pins to the tr\_ pins is not fixed, because of the
 clock crossing and the slot grid. It is at most 60 clk_smp cycles for a pair
@@ -113,8 +115,11 @@ address    name        type  reset          fields
 =========  ==========  ====  =============  ==========================================
 
 The overflow bit is set in the clk_ch domain and cleared only by rst_ch_n. LOST
-and PAIRS are cleared by rst_smp_n. The register values in DETECT, QUANT and
-LOOP are cleared to their reset values by rst_smp_n.
+and PAIRS are cleared by rst_smp_n. A channel's lost flag is cleared only by
+rst_ch_n and by the pair that carries it, so a drop before rst_smp_n can mark
+that channel's first pair after it, which LOST then counts. The register
+values in DETECT, QUANT and LOOP are cleared to their reset values by
+rst_smp_n.
 
 The fields of CH_STATUS are as follows.
 
@@ -149,9 +154,10 @@ at most 300 clk_smp cycles after rst_smp_n rises, provided both clocks run. A
 sample offered before then is discarded but keeps its place in its channel's
 a/b alternation, so a channelizer that streams through a reset of the clk_smp
 domain stays paired in step. Every pair whose samples both arrive after the
-port opens is delivered once, and no pair is delivered twice. Up to two pairs that the read
-side had already taken into its lookahead when the reset began may still be
-delivered. Pairs still in the buffer are discarded.
+port opens is delivered once, and no pair is delivered twice. Up to two pairs
+that the read side had already taken into its lookahead when the reset began
+may still be delivered. Each is processed before or after the return to search of all 32
+channels (order free). Pairs still in the buffer are discarded.
 
 A register access is served from the first clk_smp cycle after the clear pass
 ends. A reg_req that is still high at that moment, including one raised before
@@ -193,8 +199,8 @@ register write of DETECT, QUANT, LOOP          takes effect for the pairs of the
 fifth channel wanting a header slot            it stays DETECTED and tries again at its next frame's PN start; slots go to
                                                the channel whose PN start is processed first, lowest free slot
 header capture against the bank on one macro   capture writes first; the bank reads ahead and never stalls a pair
-same-channel pairs back to back                a run of two costs no slot and is sustained indefinitely at 1% above nominal;
-                                               a run of three costs one idle slot, so unbroken runs of three exceed capacity
+same-channel pairs back to back                no slot is lost while no channel has more than two of any four consecutive
+                                               pairs; other orders can lose slots (X X Y repeated loses one in four)
 two pairs of one channel in the lookahead      taken in order; never in consecutive slots
 full crossing buffer                           the arriving pair is dropped, overflow set, its channel marked lost
 access in the first cycle after a reset ends   served normally (section 5)
@@ -207,7 +213,8 @@ sweep result against the frame start           applied at the first frame_pos 0 
 ============
 
 The block sustains the nominal rate, 500 samples per 1000 clk_smp cycles, plus
-33% for any channel order with runs of at most two pairs per channel. The
-workload run of the testbench offers 505 samples per 1000 cycles (1% above
-nominal) and reports the delivered rate as FIGURE samples_per_kcycle, with a
-goal of at least 500 and no sample lost.
+33% for any channel order in which no channel has more than two of any four
+consecutive pairs. Other orders can cost slots: X X Y repeated costs one slot
+in four. The workload run of the testbench offers 505 samples per 1000 cycles
+(1% above nominal) and reports the delivered rate as FIGURE
+samples_per_kcycle, with a goal of at least 500 and no sample lost.

@@ -195,9 +195,13 @@ the slot right after a pair of channel c. Every pair thus sees the complete
 result of the previous pair of its channel, the loop is sequential per channel,
 and the reference model needs no slot timing.
 
-A run of two pairs of one channel costs no slot. A run of three costs one idle
-slot, so the longest same-channel run sustained indefinitely at 1% above the
-nominal rate is two. The interface specification gives the figures.
+A slot with pairs waiting stays idle only where one channel has three of four
+consecutive pairs. An order in which no channel has more than two of any four
+consecutive pairs therefore loses no slot. Other orders can lose slots. The
+order X X Y repeated loses one slot in four and so carries 0.75 pairs per slot,
+less than the 0.758 that 1% above nominal needs. Runs of three of each channel
+in turn (X X X Y Y Y Z Z Z) lose one slot at the start and none after. The
+interface specification gives the figures.
 
 The state RAM (64x256, single port) holds one 256-bit entry per channel
 (entries 32 to 63 are unused). Within every slot, cycle 0 reads the entry of the
@@ -319,9 +323,33 @@ code   state      action per pair
 =====  =========  ===============================================================
 
 N1 is 82 for PN420 and 217 for PN945, Np is 255 and 511, Ng is 420 and 945, and
-the frame length FL is Ng + 3780. frame_pos counts modulo FL. With six lanes
-the sweep of 5.6 takes about 5,300 cycles for PN420 and 20,900 for PN945. At
-the nominal rate a PN945 channel reaches its next frame start about 512,000
+the frame length FL is Ng + 3780. frame_pos counts modulo FL.
+
+A sweep of P passes (5.6) takes P·(Np + LANES) + LANES + 9 cycles. Each pass
+loads the lanes' steps in LANES cycles and then reads the Np header samples,
+and after the last pass LANES + 9 cycles pick the result. A sweep alone in the
+bank holds STATUS[8] high for exactly this time. The table gives the lengths.
+
+=====  =====  ======  ======
+mode   lanes  passes  cycles
+=====  =====  ======  ======
+PN420  6      20      5,235
+PN945  6      40      20,695
+PN420  12     10      2,691
+PN945  12     20      10,481
+=====  =====  ======  ======
+
+A sweep starts three cycles after its last header sample is captured, in
+cycle 9 of the pair at frame_pos N1 + Np - 1 (section 8), unless another sweep
+is running. A queued sweep starts once the running one has read its last
+sample, LANES + 8 cycles before that sweep's end, so STATUS[8] stays high
+between them. A sweep ends in the cycle in which it writes its result, which
+is the first cycle with STATUS[8] low when no sweep follows, and the result
+can be read from the next cycle. A pair at frame_pos 0 reads it in cycle 4, so
+it applies the result if its slot starts no earlier than three cycles before
+the sweep's end.
+
+At the nominal rate a PN945 channel reaches its next frame start about 512,000
 cycles after its capture ends, so four queued sweeps finish long before.
 A result that is not ready at frame_pos 0 is applied one frame later, which the
 reference model does not follow, so testbench cases that feed channels faster
@@ -331,7 +359,9 @@ keeps its last value after the slot is freed.
 A channel returns to search when a pair arrives with its lost bit, when it is
 marked by a clk_ch reset (3.2), when it holds a slot that is no longer its own
 (6.6), and after two failed headers in TRACK. Return to search happens before the
-pair is processed in the first three cases and after it in the last. It sets
+pair is processed in the first three cases and after it in the last. In the
+first three cases the pair already leaves with the search state: tr_header_mode
+00, tr_lock 0, tr_frame_start 0 and phase 0. Return to search sets
 SEARCH, mode 0, F = P = 0, locked = missed = 0, clears the peak and frees and
 cancels an owned slot. The correlation sums and the history are kept.
 
@@ -495,8 +525,8 @@ PN420    255    {s[0] ^ s[2] ^ s[3] ^ s[4], s[7:1]}     255
 
 Header symbol h (0 <= h < Ng) carries chip c(h) = m((h - N1) mod Np), sent as
 (1 - 2·c)·(1 + j). The pre- and postambles are therefore the cyclic extension
-of the PN part. The header's PN phase is taken as the same in every frame, as in
-"A new carrier recovery method suitable for the DTMB system", section 2.
+of the PN part. The block acquires headers whose PN phase is the same in every
+frame. A header whose phase changes from frame to frame is not acquired.
 
 6.4 Coarse angle and NCO frequency
 ----------------------------------
@@ -536,10 +566,31 @@ bits.
 6.6 Slot watchdog
 -----------------
 
-Each owned slot has a counter that every pair of its owner clears. A slot whose
-owner sends no pair for 4096 cycles is freed and its capture or sweep
-cancelled (a freed slot can be claimed once its cancel has been sent), so that a channel the channelizer stops sending during its capture
-cannot hold a slot forever. The owner returns to search at its next pair.
+Each owned header slot has a counter that every pair of its owner clears, so
+that a channel the channelizer stops sending during its capture cannot hold a
+header slot forever. When the counter reaches 4096 the header slot is freed
+and its capture or sweep cancelled. The owner returns to search at its next
+pair (5.5).
+
+The table gives the edges on the slot grid of 5.3, in cycles from the start of
+the slot of the owner's last pair (cycle 0 of section 8). A pair of the owner
+whose slot starts no later than the first figure keeps the header slot, and
+one whose slot starts at the second figure or later finds it freed. A claim
+clears the counter seven cycles later than a pair does, so the edges after the
+pair that made the claim lie later.
+
+==================================  ========  ==========  ==========  ==============
+owner's last pair                   kept to   freed from  reads free  claimable from
+==================================  ========  ==========  ==========  ==============
+a pair that held the header slot    4,098     4,101       4,096       4,097
+the pair that claimed it            4,104     4,107       4,103       4,104
+==================================  ========  ==========  ==========  ==============
+
+The header slot reads free (STATUS[7:4]) from the cycle given, and its cancel
+is sent to the correlator bank in the next cycle. A claim by another channel
+in that cycle or later takes the header slot, and a claim one cycle earlier
+does not. Cancels leave one per cycle, lowest header slot first, so a header
+slot freed together with a lower one becomes claimable a cycle later.
 
 7 Memories
 ==========
@@ -580,7 +631,7 @@ after its state read, including forwarding around the state RAM.
 cycle      stage
 =========  ==============================================================
 -6         slot rule picks the pair, symbol counts of both candidates read
--5         pair issued, force flag read, slot watchdog cleared
+-5         pair issued, force flag read, slot watchdog cleared in cycles -4 to -2
 -5, -4     history tap addresses and access schedule
 -3 to -1   history reads and word merge, one slot ahead of the state read
 0          state RAM read issued

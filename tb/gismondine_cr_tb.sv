@@ -2014,9 +2014,10 @@ module gismondine_cr_tb;
   // Runs: acquisition and slip
   // ==========================================================================
   // With +same_channel_runs the case is played in runs of two pairs per
-  // channel at 1% above nominal, the longest run the interface specification
-  // sustains (section 6). The model holds because each channel keeps its own
-  // order and the header slots are claimed hundreds of pairs apart.
+  // channel at 1% above nominal, an order in which no channel has more than
+  // two of any four consecutive pairs, which the block sustains. The model
+  // holds because each channel keeps its own order and the header slots are
+  // claimed hundreds of pairs apart.
   bit same_channel_runs = 1'b0;
 
   function automatic bit arrange_same_channel_runs(input string name);

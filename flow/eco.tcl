@@ -68,6 +68,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set step -1
   }
   set targets {}
+  set objects {}
   foreach path_end $path_ends {
     set cells {}
     foreach point [get_property $path_end points] {
@@ -75,14 +76,21 @@ for {set round 1} {$round <= 3} {incr round} {
       if {$cell eq "" || ![regexp {_ASAP7_75t_(SL|L|R)$} [get_property $cell ref_name] -> flavour]} continue
       set next [lindex $flavours [expr {[lsearch $flavours $flavour] + $step}]]
       if {$next eq "" || ($step == 1 && ![regexp {^(BUF|INV)} [get_property $cell ref_name]])} continue
-      lappend cells [list [get_full_name $cell] $next]
+      lappend cells [list [get_full_name $cell] $next $cell]
     }
     if {$step == 1} { set cells [lrange $cells end end] }
-    foreach target $cells { dict set targets {*}$target }
+    foreach target $cells {
+      lassign $target name next cell
+      dict set targets $name $next
+      dict set objects $name $cell
+    }
   }
   if {[dict size $targets] == 0} break
+
+  # Names with escaped brackets or dots don't resolve through findInst, so
+  # each instance is taken from its timing object
   dict for {name next} $targets {
-    set inst [$block findInst $name]
+    set inst [sta::sta_to_db_inst [dict get $objects $name]]
     regsub {_(SL|L|R)$} [[$inst getMaster] getName] _$next twin
     set master [$db findMaster $twin]
     if {$master eq "NULL"} continue

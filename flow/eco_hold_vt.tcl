@@ -25,14 +25,17 @@ foreach mode {func} {
     set target ""
     foreach point [get_property $path_end points] {
       set cell [get_cells -of_objects [get_property $point pin]]
-      if {[regexp {^(BUF|INV)\w*_ASAP7_75t_L$} [get_property $cell ref_name]]} { set target [get_full_name $cell] }
+      if {[regexp {^(BUF|INV)\w*_ASAP7_75t_L$} [get_property $cell ref_name]]} {
+        set target [get_full_name $cell]
+        set target_cell $cell
+      }
     }
     set slack [format %.1f [get_property $path_end slack]]
     if {$target eq ""} {
       utl::warn FLW 971 "eco: hold miss of $slack ps in $mode has no LVT buffer to swap"
       continue
     }
-    set inst [$block findInst $target]
+    set inst [sta::sta_to_db_inst $target_cell]
     regsub {_L$} [[$inst getMaster] getName] {_R} twin
     $inst swapMaster [$db findMaster $twin]
     incr swapped

@@ -4,7 +4,8 @@
 
 # Nominal port timing, referred to clk_smp
 set_input_delay 0 -clock clk_smp [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_output_delay 0 -clock clk_smp [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay 0 -clock clk_smp [get_ports {reg_rdata[*]}]
+set_output_delay 0 -clock clk_smp -max [get_ports reg_ack]
 
 # reg_req is asynchronous and enters a two-stage synchronizer. Its wire to
 # the first stage is held within one clk_smp period so that the stage sees
@@ -22,7 +23,20 @@ set_false_path -hold -from [get_ports {reg_write reg_addr[*] reg_wdata[*]}]
 # reg_rdata and reg_ack leave registers on the same clk_smp edge. Both wires
 # are bounded to one period, so the data has settled within one clk_smp
 # period of the acknowledge, before a master that synchronizes reg_ack in two
-# stages can act on it. The master samples them by the handshake, so hold is
-# not checked.
+# stages can act on it. The master samples reg_rdata by the handshake, so its
+# hold is not checked.
 set_max_delay 1033.4 -ignore_clock_latency -to [get_ports {reg_rdata[*] reg_ack}]
-set_false_path -hold -to [get_ports {reg_rdata[*] reg_ack}]
+set_false_path -hold -to [get_ports {reg_rdata[*]}]
+
+# A master may also take reg_rdata when it sees reg_ack rise (interface
+# specification, section 4.1), so every data bit is checked against the
+# rising acknowledge at the pins. reg_ack has no output hold bound, which
+# leaves these data checks as its only hold checks, and hold repair then
+# delays the acknowledge rather than the data.
+foreach data [get_ports {reg_rdata[*]}] {
+  set_data_check -from $data -rise_to [get_ports reg_ack] -hold 0
+}
+# By default a data check's hold compares the data with the acknowledge of
+# the next clk_smp edge. This multicycle moves it to the edge that launches
+# both, so it tightens the check and relaxes no path.
+set_multicycle_path -hold -1 -rise_to [get_ports reg_ack]

@@ -279,6 +279,14 @@ specification, section 4.1). The master sets reg_write, reg_addr and
 reg_wdata at least 2 ns before it raises reg_req and holds them until reg_ack
 falls, so the top needs no hold check on them either.
 
+Release 1.0.2 checks reg_rdata and reg_ack only against their one-period
+bounds, which keep the data settled within one clk_smp period of the
+acknowledge. That serves a master that synchronizes reg_ack in two stages.
+From release 1.1 the block also checks, in every mode and at every corner,
+that reg_ack rises at its pin after every reg_rdata bit has settled at its
+own, with the clock's 8 ps hold uncertainty as margin. A master may then take
+the data on the rising acknowledge (interface specification, section 4.1).
+
 The timing views carry setup arcs on reg_req, the held data and the resets
 against clk_smp or clk_ch, with the block's clock insertion subtracted. A top
 that times these ports as the block does, by set_max_delay with

@@ -69,6 +69,10 @@ step clock-fault "mkdir -p build/clock_fault && ODB=$final FAULTY=build/clock_fa
   openroad_run tests/cases/clock_fault.tcl && \
   must_fail_with 'FAIL clk_smp: insertion' ODB=build/clock_fault/faulty.odb CORNER=slow MODE=func \
     openroad_run scripts/clock_targets.tcl"
+step clock-macro-fault "mkdir -p build/clock_macro_fault && ODB=$final FAULTY=build/clock_macro_fault/faulty.odb \
+  openroad_run tests/cases/macro_clock_fault.tcl && \
+  must_fail_with 'over 80 ps, from bank.u_store.g_macro[0].u_sram.macro/clk' ODB=build/clock_macro_fault/faulty.odb \
+    CORNER=slow MODE=func openroad_run scripts/clock_targets.tcl"
 
 # ----------------------------------------------------------------------------
 # North port registers

@@ -29,14 +29,11 @@ set_max_delay 1033.4 -ignore_clock_latency -to [get_ports {reg_rdata[*] reg_ack}
 set_false_path -hold -to [get_ports {reg_rdata[*]}]
 
 # A master may also take reg_rdata when it sees reg_ack rise (interface
-# specification, section 4.1), so every data bit is checked against the
-# rising acknowledge at the pins. reg_ack has no output hold bound, which
-# leaves these data checks as its only hold checks, and hold repair then
-# delays the acknowledge rather than the data.
+# specification, section 4.1), so reg_ack must rise at its pin after every
+# data bit has settled. A data check takes its hold against the next edge,
+# and a margin of one clk_smp period brings it back to the launching edge.
+# On the 10 ns scan clock of shift mode the check holds by itself. reg_ack
+# has no output hold bound, so hold repair delays it rather than the data.
 foreach data [get_ports {reg_rdata[*]}] {
-  set_data_check -from $data -rise_to [get_ports reg_ack] -hold 0
+  set_data_check -from $data -rise_to [get_ports reg_ack] -hold 1033.4
 }
-# By default a data check's hold compares the data with the acknowledge of
-# the next clk_smp edge. This multicycle moves it to the edge that launches
-# both, so it tightens the check and relaxes no path.
-set_multicycle_path -hold -1 -rise_to [get_ports reg_ack]

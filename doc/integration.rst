@@ -282,7 +282,7 @@ falls, so the top needs no hold check on them either.
 Release 1.0.2 checks reg_rdata and reg_ack only against their one-period
 bounds, which keep the data settled within one clk_smp period of the
 acknowledge. That serves a master that synchronizes reg_ack in two stages.
-From release 1.1 the block also checks, in every mode and at every corner,
+From release 1.1 the block also checks, in func and capture at every corner,
 that reg_ack rises at its pin after every reg_rdata bit has settled at its
 own, with the clock's 8 ps hold uncertainty as margin. A master may then take
 the data on the rising acknowledge (interface specification, section 4.1).
@@ -319,8 +319,8 @@ sign-off).
 figure                                     clk_smp      clk_ch
 =========================================  ===========  ===========
 insertion delay, SS                        326.3 ps     181.7 ps
-skew within the domain, SS                 61.7 ps      16.0 ps
-skew within the domain, FF                 52.9 ps      15.7 ps
+skew among the registers, SS               61.7 ps      16.0 ps
+skew among the registers, FF               52.9 ps      15.7 ps
 skew among the port registers, SS          21.4 ps      5.5 ps
 =========================================  ===========  ===========
 

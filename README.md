@@ -61,7 +61,7 @@ timing and sign-off figures equal run 10's, and their record stands in
 | clock | clk_smp 967.68 MHz (1.0334 ns), clk_ch 1.0 GHz | both applied in every mode | 13 |
 | setup, SS with 5% OCV | slack >= 0 | +37.1 ps (func and capture), +512.6 ps (shift) | 13, sign-off |
 | hold, SS, TT and FF | slack >= 0 | +4.9 ps at FF in every mode, +17.8 ps at TT, +28.7 ps at SS | 13, sign-off |
-| skew per domain, controller included | <= 80 ps | clk_smp 61.7 ps (SS) and 52.9 ps (FF), clk_ch 16.0 and 15.7 ps | 13, `scripts/clock_targets.tcl` |
+| skew per domain, controller included | <= 80 ps over every sink | registers alone: clk_smp 61.7 ps (SS) and 52.9 ps (FF), clk_ch 16.0 and 15.7 ps | 13, `scripts/clock_targets.tcl` |
 | insertion delay, controller included | <= 350 ps | clk_smp 326.3 ps, clk_ch 181.7 ps at SS | 13 |
 | clock-pin slew at TT | <= 60 ps | 52.5 ps, none of 8,596 pins over | 13, sign-off |
 | port registers' skew | sign-off's port window | clk_smp 21.4 ps, clk_ch 5.5 ps at SS | 13, sign-off |

@@ -40,7 +40,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
     set name [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
     set pin [sta::find_pin $name]
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set times {}
+    if {$pin ne "NULL"} { set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] }
     if {![dict size $times]} {
       puts "FAIL $name: no clock reaches the macro clock pin"
       set failed 1
@@ -54,9 +55,10 @@ if {![dict size $macro_pins]} {
   set failed 1
 }
 
+# Earliest and latest sink of a name and time list, times in ps
 proc spread {times} {
-  set names [lsort -real -stride 2 -index 1 $times]
-  return [list [lindex $names 0] [expr {[lindex $names 1] * 1e12}] [lindex $names end-1] [expr {[lindex $names end] * 1e12}]]
+  set sorted [lsort -real -stride 2 -index 1 $times]
+  return [list [lindex $sorted 0] [expr {[lindex $sorted 1] * 1e12}] [lindex $sorted end-1] [expr {[lindex $sorted end] * 1e12}]]
 }
 
 foreach clock {clk_smp clk_ch} {

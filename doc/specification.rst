@@ -885,7 +885,7 @@ all        1,053  106.29
 =========  =====  ========  ============================
 
 The 1,053 spares are 1.56% of the final layout's cells and
-0.54% of its cell area. With them the frozen RTL's cells and
+0.54% of its cell area. With them the RTL's cells and
 macros fill 51.9% of the core at the start, against 51.6% without. The
 clusters serve every standard-cell region, as the table shows by the unit of
 each cluster's nearest register. The figures are those of run 14, a trial
@@ -932,13 +932,12 @@ padded or cut to reach a size.
 12 RTL freeze
 =============
 
-The RTL is frozen. The last change keeps every register array packed and
-every table a packed constant, so that synthesis neither infers memories nor
-merges a table's output register into a read port, and each flip-flop keeps
-its RTL name. Without it, sign-off's comparison of the netlist with the RTL
-could not pair about 670 registers. The tables are one-dimensional constants
-and a few slices are taken in generate loops, so that Icarus reads the RTL for
-the four-state run. The frozen RTL synthesizes to 68,178 cells (18,686 um2 of
-standard cells). From here on the block changes through
-its flow scripts only; a change of function would be an ECO on the routed
-database, with its own sign-off configuration.
+The RTL is frozen. Every register array is packed and every table is a packed
+constant, so that synthesis neither infers memories nor merges a table's
+output register into a read port, and each flip-flop keeps its RTL name.
+Without this, sign-off's comparison of the netlist with the RTL could not pair
+about 670 registers. The tables are one-dimensional constants and a few slices
+are taken in generate loops, so that Icarus reads the RTL for the four-state
+run. The RTL synthesizes to 68,336 cells (18,713 um2 with the macros). A change
+of function is an ECO on the routed database, with its own sign-off
+configuration, or a new build of the whole flow.

@@ -17,74 +17,74 @@ create_clock -name clk_ch -period 1000.0000 [get_ports {clk_ch}]
 set_clock_uncertainty -setup 30.0000 clk_ch
 set_clock_uncertainty -hold 8.0000 clk_ch
 set_propagated_clock [get_clocks {clk_ch}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_chan[0]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_chan[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_chan[1]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_chan[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_chan[2]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_chan[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_chan[3]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_chan[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_chan[4]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_chan[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[0]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[10]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[11]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[12]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[13]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[1]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[2]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[3]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[4]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[5]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[6]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[7]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[8]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[9]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_i[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[0]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[10]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[11]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[12]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[13]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[1]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[2]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[3]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[4]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[5]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[6]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[7]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[8]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[9]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_q[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_valid}]
-set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {ch_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_chan[0]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_chan[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_chan[1]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_chan[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_chan[2]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_chan[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_chan[3]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_chan[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_chan[4]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_chan[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[0]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[10]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[11]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[12]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[13]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[1]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[2]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[3]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[4]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[5]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[6]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[7]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[8]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[9]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_i[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[0]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[10]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[11]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[12]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[13]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[1]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[2]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[3]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[4]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[5]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[6]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[7]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[8]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[9]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_q[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -min -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_valid}]
+set_input_delay 400.0000 -clock [get_clocks {clk_ch}] -max -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {ch_valid}]
 set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay [get_ports {reg_addr[0]}]
 set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay [get_ports {reg_addr[1]}]
 set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay [get_ports {reg_addr[2]}]
@@ -129,7 +129,8 @@ set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay [get_ports {reg_
 set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay [get_ports {reg_write}]
 set_input_delay 0.0000 -clock [get_clocks {clk_ch}] -add_delay [get_ports {rst_ch_n}]
 set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay [get_ports {rst_smp_n}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay [get_ports {reg_ack}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -rise -max -add_delay [get_ports {reg_ack}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -fall -max -add_delay [get_ports {reg_ack}]
 set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay [get_ports {reg_rdata[0]}]
 set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay [get_ports {reg_rdata[10]}]
 set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay [get_ports {reg_rdata[11]}]
@@ -162,98 +163,98 @@ set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay [get_ports {reg
 set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay [get_ports {reg_rdata[7]}]
 set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay [get_ports {reg_rdata[8]}]
 set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay [get_ports {reg_rdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_ch}] -add_delay -reference_pin [get_pins {pairing.held_sample[392]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_chan[0]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_chan[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_chan[1]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_chan[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_chan[2]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_chan[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_chan[3]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_chan[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_chan[4]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_chan[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_frame_start}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_frame_start}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_header_mode[0]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_header_mode[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_header_mode[1]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_header_mode[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[0]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[10]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[11]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[12]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[13]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[14]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[15]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[1]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[2]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[3]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[4]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[5]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[6]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[7]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[8]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[9]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_i[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_lock}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_lock}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[0]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[10]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[11]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[12]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[13]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[14]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[15]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[1]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[2]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[3]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[4]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[5]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[6]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[7]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[8]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[9]}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_q[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_valid}]
-set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {bank.u_store.entry_next[71]$_DFFE_PP_/CLK}] [get_ports {tr_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_ch}] -add_delay -reference_pin [get_pins {pairing.pair_data[17]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_chan[0]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_chan[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_chan[1]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_chan[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_chan[2]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_chan[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_chan[3]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_chan[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_chan[4]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_chan[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_frame_start}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_frame_start}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_header_mode[0]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_header_mode[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_header_mode[1]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_header_mode[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[0]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[10]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[11]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[12]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[13]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[14]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[15]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[1]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[2]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[3]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[4]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[5]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[6]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[7]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[8]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[9]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_i[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_lock}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_lock}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[0]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[10]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[11]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[12]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[13]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[14]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[15]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[1]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[2]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[3]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[4]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[5]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[6]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[7]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[8]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[9]}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_q[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_valid}]
+set_output_delay 470.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {pipeline.loop.frequency_plus[20]$_DFFE_PP_/CLK}] [get_ports {tr_valid}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk_smp}]\
     -to [list [get_pins {buffer.rd_handshake_synchronizer.first_stage[0]$_DFF_P_/D}]\
@@ -438,8 +439,7 @@ set_false_path -hold\
            [get_ports {rst_ch_n}]\
            [get_ports {rst_smp_n}]]
 set_false_path -hold\
-    -to [list [get_ports {reg_ack}]\
-           [get_ports {reg_rdata[0]}]\
+    -to [list [get_ports {reg_rdata[0]}]\
            [get_ports {reg_rdata[10]}]\
            [get_ports {reg_rdata[11]}]\
            [get_ports {reg_rdata[12]}]\
@@ -479,6 +479,70 @@ set_false_path -hold\
            [get_ports {scan_out[5]}]\
            [get_ports {scan_out[6]}]\
            [get_ports {scan_out[7]}]]
+set_data_check -rise_from [get_ports {reg_rdata[0]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[0]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[10]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[10]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[11]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[11]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[12]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[12]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[13]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[13]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[14]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[14]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[15]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[15]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[16]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[16]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[17]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[17]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[18]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[18]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[19]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[19]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[1]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[1]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[20]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[20]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[21]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[21]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[22]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[22]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[23]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[23]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[24]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[24]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[25]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[25]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[26]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[26]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[27]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[27]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[28]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[28]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[29]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[29]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[2]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[2]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[30]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[30]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[31]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[31]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[3]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[3]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[4]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[4]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[5]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[5]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[6]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[6]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[7]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[7]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[8]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[8]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -rise_from [get_ports {reg_rdata[9]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
+set_data_check -fall_from [get_ports {reg_rdata[9]}] -rise_to [get_ports {reg_ack}] -hold 1033.4000
 ###############################################################################
 # Environment
 ###############################################################################

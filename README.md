@@ -115,6 +115,13 @@ configuration.
 
 ## Open
 
+The revised RTL (tracking loop, pairing through a closed port, LOOP taken
+once per pair) is built by run 17, `make signoff` of commit 00fd7a2, whose
+views are in `views/`. Its sign-off ends in SIGNOFF FAIL on the clock-pin
+slew alone: 65.2 ps at TT against 60 ps on 11 pins of one leaf (run record
+`runs/17_revision.rst`), so it is no release, and release 1.0.2 stays the
+signed-off layout. The mend needed no ECO patch or metal change.
+
 The first item stands in `signoff/pending` with its figure.
 
 - 68,166 cells synthesized against about 50,000 planned, with the fewest

@@ -225,6 +225,178 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Leaf nets split by slew
+# ----------------------------------------------------------------------------
+# The tree builder's leaf clusters under the lane clock gates can spread far
+# beyond the cluster diameter: in run 17 one leaf of lane 3's gated clock, a
+# BUFx16f with 30 sinks in two groups about 70 um apart, reached 65.2 ps of
+# clock-pin slew at TT once routed, against sign-off's 60 ps (68.4 ps at
+# SS). Each leaf net of the tree whose sinks' estimated slew at the slow
+# corner exceeds the threshold below therefore gets a second buffer of the
+# same cell, driven from the same net, so that no stage is added; its loads
+# part into two groups by 2-means, and each buffer stands at the centre of
+# its own group. A part still over the threshold is split again, up to three
+# rounds. Placement parasitics read these slews 5 to 20 ps below the global
+# route's (in a trial with a threshold of 45 ps, the leaf with the farthest
+# sink read 43.5 against 64.4 ps), hence 40 ps against the limit of 60. The
+# nets above the leaves are left alone: splitting them as well moved load
+# onto their own drivers, and three rounds left a net at 60 ps.
+set leaf_slew_limit 40.0
+
+proc leaf_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::find_pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc register_leaf_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} continue
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(DFF|SDF|DHL|DLL|ICG)} [[[$iterm getInst] getMaster] getName]]} { incr sinks }
+    }
+    if {$sinks >= 2} { lappend found $net }
+  }
+  return $found
+}
+
+proc place_at_centre {inst iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $inst setPlacementStatus PLACED
+}
+
+proc split_leaf {net index} {
+  set block  [ord::get_db_block]
+  set driver [net_driver $net]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks [list {*}[[$iterm getInst] getLocation] $iterm] }
+  }
+  # Two groups by 2-means, seeded with the sink farthest from the centre
+  # and the sink farthest from that one, since a cluster can hold a few
+  # sinks far from the rest
+  set centre_x 0.0
+  set centre_y 0.0
+  foreach sink $sinks {
+    set centre_x [expr {$centre_x + [lindex $sink 0] / double([llength $sinks])}]
+    set centre_y [expr {$centre_y + [lindex $sink 1] / double([llength $sinks])}]
+  }
+  set seeds {}
+  foreach reference [list [list $centre_x $centre_y] {}] {
+    if {$reference eq {}} { set reference [lindex $seeds 0] }
+    set far ""
+    foreach sink $sinks {
+      set distance [expr {abs([lindex $sink 0] - [lindex $reference 0]) + abs([lindex $sink 1] - [lindex $reference 1])}]
+      if {$far eq "" || $distance > $far_distance} {
+        set far $sink
+        set far_distance $distance
+      }
+    }
+    lappend seeds [lrange $far 0 1]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set groups [list {} {}]
+    foreach sink $sinks {
+      lassign $sink x y
+      set d0 [expr {abs($x - [lindex $seeds 0 0]) + abs($y - [lindex $seeds 0 1])}]
+      set d1 [expr {abs($x - [lindex $seeds 1 0]) + abs($y - [lindex $seeds 1 1])}]
+      lset groups [expr {$d1 < $d0 ? 1 : 0}] end+1 $sink
+    }
+    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} break
+    set moved_seeds {}
+    foreach group $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $group {
+        set sum_x [expr {$sum_x + [lindex $sink 0]}]
+        set sum_y [expr {$sum_y + [lindex $sink 1]}]
+      }
+      lappend moved_seeds [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+    if {$moved_seeds eq $seeds} break
+    set seeds $moved_seeds
+  }
+  if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
+    utl::warn FLW 985 "clock: leaf [$net getName] has its sinks in one place, left whole"
+    return ""
+  }
+  set kept {}
+  foreach sink [lindex $groups 0] { lappend kept [lindex $sink 2] }
+  set moved {}
+  foreach sink [lindex $groups 1] { lappend moved [lindex $sink 2] }
+
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$index]
+  set output [odb::dbNet_create $block clknet_split_$index]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  place_at_centre $buffer $moved
+  place_at_centre $driver $kept
+  return $output
+}
+
+# In this session the timer kept the slews of the split nets' sinks from
+# before the split until the network and its delays were marked changed
+# (the stage log of the first trial read the same figures in every round).
+proc leaf_report {} {
+  sta::network_changed
+  estimate_parasitics -placement
+  sta::delays_invalid
+  set report {}
+  foreach net [register_leaf_nets] {
+    set driver [net_driver $net]
+    lappend report [list [leaf_sink_slew $net] [$net getName] [$driver getName] [[$driver getMaster] getName]]
+  }
+  return [lsort -real -decreasing -index 0 $report]
+}
+
+# A half that still exceeds the threshold is split again, up to three
+# rounds in all
+set split_count 0
+for {set split_round 1} {$split_round <= 3} {incr split_round} {
+  set report [leaf_report]
+  if {![llength $report]} { utl::error FLW 981 "clock: no register leaf net found" }
+  foreach entry [lrange $report 0 4] {
+    lassign $entry slew name driver master
+    utl::info FLW 982 [format "clock: round %d, leaf %s (%s, %s) estimated sink slew %.1f ps" $split_round $name $driver $master $slew]
+  }
+  set round_splits 0
+  foreach entry $report {
+    lassign $entry slew name
+    if {$slew <= $leaf_slew_limit} break
+    set new_net [split_leaf [$block findNet $name] [expr {$split_count + 1}]]
+    if {$new_net eq ""} continue
+    incr split_count
+    incr round_splits
+    utl::info FLW 983 [format "clock: leaf %s at %.1f ps split, part of its sinks on %s" $name $slew [$new_net getName]]
+  }
+  if {!$round_splits} break
+}
+set report [leaf_report]
+utl::info FLW 984 [format "clock: %d leaves split against %.1f ps, worst estimated leaf slew now %.1f ps on %s" \
+  $split_count $leaf_slew_limit [lindex $report 0 0] [lindex $report 0 1]]
+
+# ----------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ----------------------------------------------------------------------------
 # Placement stitched each chain by location alone, so that consecutive flops

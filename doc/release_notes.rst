@@ -6,7 +6,54 @@
 Gismondine-CR release notes
 ==============================
 
-1 Release 1.0.2
+1 Release 1.1
+=============
+
+Release 1.1 is the revised RTL of commit 056d407 built with the flow of
+commit 982a41a at the Makefile's eight threads (run 18), with its views in
+commit 0c99942. The revision mends three faults of function: the tracking
+loop now pulls in to the carrier rather than to a multiple of the frame
+rate (block specification, section 5.7), pairs keep their place after
+rst_smp_n alone, and LOOP is taken once per pair. The register port also
+gains a data check that reg_ack rises after reg_rdata has settled, and the
+clock targets are measured over every sink, macro clock pins included.
+
+Run 18 built the placement from an empty build folder and then every stage
+from the clock trees on with the flow of commit 982a41a. Its final layout
+has 67,609 cells with 1,053 spares, +23.1 ps of setup at SS and +3.4 ps of
+hold at FF, after the ECO stage added one hold buffer. The whole
+``signoff run --record`` at commit 0c99942 on that build ends in SIGNOFF
+PASS with 29 checks passed and five not applicable, and the project's own
+checks pass all 39 steps. Its first sign-off, at commit 982a41a, had failed
+rebuilt (the committed views were run 17's) and clocks, on the pending row
+of the met clock-slew item alone. The clean ``make signoff`` of commit
+982a41a (run 19) reproduced run 18's stage figures and views byte for byte
+but had not finished its sign-off when the release was committed.
+
+The table lists what the release changes against release 1.0.2 and the
+failed build of the revised RTL (run 17).
+
+==========================  ==================  ==================  ==================
+item                        release 1.0.2       run 17              release 1.1
+==========================  ==================  ==================  ==================
+RTL                         ebf644f, frozen     056d407             056d407
+clock-pin slew at TT        52.5 ps             65.2 ps on 11 pins  44.2 ps
+setup at SS                 +37.1 ps            +0.8 ps             +23.1 ps
+hold at FF                  +4.9 ps             +8.0 ps             +3.4 ps
+spare cells                 none                1,053               1,053
+worst scan_out transition   404 ps at SS        not read            110.6 ps at SS
+own final checks            34 steps            39 steps            39 steps
+sign-off                    SIGNOFF PASS        SIGNOFF FAIL        SIGNOFF PASS
+==========================  ==================  ==================  ==================
+
+The clock-tree stage splits each leaf net whose estimated sink slew at SS
+exceeds 40 ps into two, with a second buffer of the same cell in parallel
+(nine leaves in run 18). Every view changes with the new layout. The pins,
+outline and constraints are those of release 1.0.2, and reg_ack gains the
+data check in the func and capture constraints (integration notes,
+section 5).
+
+2 Release 1.0.2
 ===============
 
 Release 1.0.2 is ``make signoff`` run from a clean checkout of commit
@@ -47,7 +94,7 @@ for hold (integration notes, section 2.1). The late views equal those of
 unchanged. Commit cc0769a also gives three flow messages, whose IDs other
 messages shared, IDs of their own.
 
-2 Release 1.0.1
+3 Release 1.0.1
 ===============
 
 Release 1.0.1 is ``make signoff`` run from a clean checkout of commit
@@ -93,7 +140,7 @@ same netlists. Commit a765572 rewrites the ECO stage's repair by new cells,
 which the release build does not enter (no repair is needed with the margin
 at 0), so the stage's database stays byte-identical to run 10's.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is the frozen RTL (commit ebf644f) built to GDS by ``make`` from
@@ -115,7 +162,7 @@ figures equal to run 10's and sign-off passing 30 checks with 4 not
 applicable, the record check then comparing with ``runs/signoff.csv``.
 Release 1.0.1 closed the comparison.
 
-3.1 Closed in release 1.0
+4.1 Closed in release 1.0
 -------------------------
 
 The table lists what run 10 closed against the first full layout (run 09).
@@ -132,7 +179,7 @@ gate-level clock_controllers run   failed                  passes
 layout from the frozen RTL         no                      yes
 =================================  ======================  ======================
 
-4 Open
+5 Open
 ======
 
 Each open item stands in ``signoff/pending`` with its figure.
@@ -140,20 +187,21 @@ Each open item stands in ``signoff/pending`` with its figure.
 =============  ==========================================================
 key            figure
 =============  ==========================================================
-cell_count     68,166 cells synthesized against about 50,000 planned, with
-               the fewest lanes the specification accepts
+cell_count     68,324 standard cells synthesized from the revised RTL
+               against about 50,000 planned, with the fewest lanes the
+               specification accepts
 =============  ==========================================================
 
-Release 1.0.2's layout also leaves scan_out[0] with a 404 ps transition at
-SS under the 10 fF load (integration notes, section 10). The flow for the
-next release fixes it, and its trial build (run 14) is not a release.
+Release 1.0.2's layout leaves scan_out[0] with a 404 ps transition at SS
+under the 10 fF load, which release 1.1 brings to 110.6 ps or less on every
+scan_out (run 18).
 
 Mutant 6 of sign-off's draw stays uncaught, since the interface
 specification allows both its reopening times. The timing model has one
-clock-to-output delay per output edge, the latest, so hold at a receiving
-partition is taken from the block's budget (integration notes, section 2.1).
+clock-to-output delay per output edge, so each corner has a late and an
+early view (integration notes, section 2.1).
 
-5 Hand-off
+6 Hand-off
 ==========
 
 ``views/`` holds the abstract LEF, the Liberty timing model at SS and at FF
@@ -163,7 +211,7 @@ come from the same target under ``build/gismondine_cr/views/``. The
 integration notes give the pin map, port budgets, clocks, resets, test
 protocol, supplies and bumps, outline and known limits.
 
-6 Rebuilding every result
+7 Rebuilding every result
 =========================
 
 All results are rebuilt from the committed files. ``make signoff`` runs every

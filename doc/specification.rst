@@ -862,7 +862,7 @@ pin access on M1 and the vias between. The base layers, the cells' own
 shapes and the supply grid stay as they are.
 
 The next table gives the spares of the layout by type, as
-``scripts/spare_cells.tcl`` counts them on the final database of run 14,
+``scripts/spare_cells.tcl`` counts them on the final database of run 18,
 with the largest distance from any register to its nearest spare of each
 type. The check fails on a missing or incomplete cluster, or on a distance
 over 24 um, which is the grid's 20 um plus half a cluster row and room for
@@ -871,25 +871,24 @@ legalization.
 =========  =====  ========  ============================
 type       cells  area um2  largest distance to register
 =========  =====  ========  ============================
-NAND2      162    14.17     19.7 um
-NOR2       162    14.17     19.4 um
-inverter   162    7.09      20.1 um
-AO21       81     7.09      19.7 um
-OA21       81     8.27      19.7 um
-XOR2       81     14.17     19.7 um
-BUFx2      81     5.90      20.1 um
-BUFx4      81     8.27      20.1 um
-DFFHQNx1   81     23.62     20.3 um
+NAND2      162    14.17     19.6 um
+NOR2       162    14.17     19.6 um
+inverter   162    7.09      19.3 um
+AO21       81     7.09      20.4 um
+OA21       81     8.27      19.8 um
+XOR2       81     14.17     20.4 um
+BUFx2      81     5.90      20.5 um
+BUFx4      81     8.27      20.2 um
+DFFHQNx1   81     23.62     20.1 um
 tie low    81     3.54      19.9 um
 all        1,053  106.29
 =========  =====  ========  ============================
 
-The 1,053 spares are 1.56% of the final layout's cells and
-0.54% of its cell area. With them the RTL's cells and
-macros fill 51.9% of the core at the start, against 51.6% without. The
-clusters serve every standard-cell region, as the table shows by the unit of
-each cluster's nearest register. The figures are those of run 14, a trial
-build of this flow.
+The 1,053 spares are 1.56% of the final layout's 67,609 cells and 0.54% of
+its cell area, and the routed layout fills 54.3% of the core with them
+against 54.0% without (run 18). The clusters serve every standard-cell
+region, as the table shows by the unit of each cluster's nearest register.
+The table is run 14's, a trial build of this flow with the frozen RTL.
 
 ===============================================  ==========  ========
 region                                           registers   clusters

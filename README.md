@@ -11,75 +11,70 @@ to timing recovery. It is one flat ASAP7 block, `gismondine_cr`, clocked at
 
 ![routed layout by unit](runs/units.png)
 
-The block is **signed off**. Release 1.0.2 is run 13: `make signoff` from a
-clean checkout of commit cc0769a with an empty build folder, at the
-Makefile's eight threads, built every stage from the frozen RTL, wrote the
-views and ran the whole `signoff run --record`, which ends in SIGNOFF PASS
+The block is **signed off** at release 1.1. Its layout is run 18, the
+revised RTL of commit 056d407 (tracking loop, pairing through a closed port,
+LOOP taken once per pair) built at the Makefile's eight threads with the
+flow of commit 982a41a: placement from an empty build folder, then every
+stage from the clock trees on. The whole `signoff run --record` at commit
+0c99942, which holds run 18's views, ends on that build in SIGNOFF PASS
 with 29 checks passed and five not applicable (frozen, antenna, levels,
-faults, and record, which wrote its 14 figures to `runs/signoff.csv`
-unchanged). The project's own final checks (`scripts/signoff_checks.sh`)
-then passed all 34 steps, the comparison of the late and early timing views
-with the routed block included, so `make signoff` exits 0. It took 2 h 57
-min on a machine that was also running the ECO demonstration. Every stage's
-figures equal run 10's (release 1.0), since the RTL, floorplan, grid and
-clock trees are unchanged. The release notes describe the three releases.
+faults, and record, which wrote its 14 figures to `runs/signoff.csv`). The
+project's own final checks (`scripts/signoff_checks.sh`) pass all 39 steps
+on the same build. The run record is `runs/18_clock_leaves.rst`.
 
-The flow at the head of this repository builds the layout of the next
-release, 1.1, which is **not a release yet**. It adds 81 spare-cell
-clusters for metal-only changes (block specification, section 10.1), ends
-each scan chain near its port with both port buffers at their pins, and
-orders the chains' clock leaves and taps the macro clocks so that the
-layout needs 654 hold buffers in place of 1,133. Its first trial build (run
-14) failed sign-off's electrical check alone, on one net at up to 350 ps
-against the cells' 320 ps, so the global-route stage now repairs with a 15%
-margin. The second (run 15) ends in SIGNOFF PASS with 29 checks passed and
-passes the project's own 38 checks; `views/` and `runs/signoff.csv`
-hold its results. Both trial builds reused earlier databases (run record
-`runs/14_trial.rst`), so release 1.1 still needs a clean `make signoff`.
-Until then release 1.0.2, built from commit cc0769a, is the signed-off
-layout that the figures below and the integration notes describe.
+Run 18 was not one clean `make signoff`. Its first sign-off, at commit
+982a41a, failed rebuilt (views/ still held run 17's views) and clocks,
+whose only complaint was the pending row of the met clock-slew item; commit
+0c99942 carries the new views and drops the row. A clean `make signoff` of
+commit 982a41a (run 19) rebuilt every stage with run 18's figures and
+views equal to run 18's byte for byte; its sign-off had not finished when
+this commit was made.
 
-The picture shows run 10's routed block (runs 11 and 13 rebuilt it with the
-same figures and views) with the cells shaded by unit: eight history macros
-south-west, the state RAM in the centre, the crossing buffer's register file
-at the north centre and the two header-store macros on the east edge, with
-the correlator lanes west of them.
+Release 1.1 mends the clock-pin slew that failed run 17 (65.2 ps at TT on
+one leaf of lane 3's gated clock, against 60 ps). After the tree is built,
+each leaf net whose estimated sink slew at SS exceeds 40 ps gets a second
+buffer in parallel with its sinks parted by 2-means (`flow/post_cts.tcl`);
+run 18 split nine leaves and reads 44.2 ps at TT. The layout also carries
+the 81 spare-cell clusters of block specification section 10.1 and the
+scan and clock changes of the 1.1 flow. The release notes describe every
+release.
+
+The picture shows run 18's routed block with the cells shaded by unit:
+eight history macros south-west, the state RAM in the centre, the crossing
+buffer's register file at the north centre and the two header-store macros
+on the east edge, with the correlator lanes west of them.
 
 ## Targets and measured results
 
 Each figure names the run that made it; the runs are recorded under `runs/`.
-Run 10 is the full build of the frozen RTL (commit ebf644f) by `make` from an
-empty build folder, with the flow of commit 1879f96, followed by the whole
-sign-off. Runs 11 (release 1.0.1, commit 9185472) and 13 (release 1.0.2,
-commit cc0769a) are `make signoff` from a clean checkout; their layout,
-timing and sign-off figures equal run 10's, and their record stands in
-`runs/signoff.csv` at commit cc0769a. The figures below were read off run
-13; run 15's stand in the run record of runs 14 and 15.
+The figures below were read off run 18 (release 1.1): the stage reports,
+sign-off at commit 0c99942 and the project's own checks. Release 1.0.2's
+figures (run 13, frozen RTL of commit ebf644f) stand in the release notes.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | clk_smp 967.68 MHz (1.0334 ns), clk_ch 1.0 GHz | both applied in every mode | 13 |
-| setup, SS with 5% OCV | slack >= 0 | +37.1 ps (func and capture), +512.6 ps (shift) | 13, sign-off |
-| hold, SS, TT and FF | slack >= 0 | +4.9 ps at FF in every mode, +17.8 ps at TT, +28.7 ps at SS | 13, sign-off |
-| skew per domain, controller included | <= 80 ps over every sink | registers alone: clk_smp 61.7 ps (SS) and 52.9 ps (FF), clk_ch 16.0 and 15.7 ps | 13, `scripts/clock_targets.tcl` |
-| insertion delay, controller included | <= 350 ps | clk_smp 326.3 ps, clk_ch 181.7 ps at SS | 13 |
-| clock-pin slew at TT | <= 60 ps | 52.5 ps, none of 8,596 pins over | 13, sign-off |
-| port registers' skew | sign-off's port window | clk_smp 21.4 ps, clk_ch 5.5 ps at SS | 13, sign-off |
-| SLVT share of cells | <= 35% | 5.5% (3,669 of 66,715 cells) | 13, `scripts/targets.tcl` |
-| outline | die at most 38,000 um2, about 2:1 | die 273.46 x 138.73 um (37,938 um2), core 269.41 x 134.46 um, fixed | 13 |
-| starting utilization | 52% | 51.6% for the frozen RTL in the fixed core, 54.0% routed (`scripts/targets.tcl`) | 13 |
-| routing layers | signals M1 to M7, M8 and M9 power | router checker and DRC clean | 13, sign-off |
-| static IR drop per rail | <= 3% | 1.39% VDD, 1.49% VSS, bumps as sources (run 09: 9.33% and 7.64%) | 13, sign-off |
-| power | reported | 98.4 mW on the workload run, 140.6 mA per rail | 13, sign-off |
-| hold buffers | fixed at their cause | 1,133 (run 09: 4,853) | 13, `scripts/hold_buffers.tcl` |
-| capture pulses | two per controller at its period | 2 and 2, 1.034 ns and 1.000 ns apart, final netlist | 13 |
-| scan | eight chains, each in one domain | 7 x clk_smp (1,063 to 1,067), 1 x clk_ch (1,097), shifted on the final netlist | 13 |
-| throughput | >= 500 samples per kcycle, none lost | 505.2 (workload run, input 1% over nominal) | 13, sign-off |
-| size | about 50,000 cells, 6 to 12 lanes | 68,166 synthesized, 66,727 routed, with 6 lanes (specification section 11) | 13 |
-| coverage | 90% of lines and branches | 99.86% and 99.39% | 13, sign-off |
-| mutants | sign-off's bars | 27 of 30 and 19 of 20 caught; 16, 29 and 95 proved to change no port, 6 legal under the interface specification | 13, sign-off; `make proofs` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable (the record written, equal to runs 10 and 11) | 13 |
-| timing views | within 5 ps of the routed block at SS and FF | late views worst 0.4 ps at SS, 0.2 ps at FF, early views 0.4 and 0.1 ps, 350 arcs each (release 1.0: 98.8 ps short) | 13, `make compare-views` |
+| clock | clk_smp 967.68 MHz (1.0334 ns), clk_ch 1.0 GHz | both applied in every mode | 18 |
+| setup, SS with 5% OCV | slack >= 0 | +23.1 ps (func and capture), +547.2 ps (shift) | 18, sign-off |
+| hold, SS, TT and FF | slack >= 0 | +3.4 ps at FF (shift), +7.8 ps at FF (func and capture), +18.2 ps at TT, +28.6 ps at SS | 18, sign-off |
+| skew per domain, controller included | <= 80 ps over every sink | clk_smp 69.7 ps (SS) and 59.4 ps (FF), macro pins included; clk_ch 42.4 and 40.0 ps with its macro pin, 16.1 and 16.4 ps over its registers | 18, `scripts/clock_targets.tcl` |
+| insertion delay, controller included | <= 350 ps | clk_smp 327.0 ps, clk_ch 182.1 ps at SS | 18, `scripts/clock_targets.tcl` |
+| clock-pin slew at TT | <= 60 ps | 44.2 ps, none of 8,676 pins over (run 17: 65.2 ps on 11 pins) | 18, sign-off |
+| port registers' skew | sign-off's port window | clk_smp 25.6 ps, clk_ch 4.0 ps at SS | 18, sign-off |
+| SLVT share of cells | <= 35% | 6.0% (4,064 of 67,597 cells) | 18, `scripts/targets.tcl` |
+| outline | die at most 38,000 um2, about 2:1 | die 273.46 x 138.73 um (37,938 um2), core 269.41 x 134.46 um, fixed | 18 |
+| starting utilization | 52% | 51.7% for the revised RTL with macros in the fixed core (18,713 of 36,224 um2), 54.3% routed | 18, `scripts/targets.tcl` |
+| routing layers | signals M1 to M7, M8 and M9 power | router checker and DRC clean | 18, sign-off |
+| static IR drop per rail | <= 3% | 1.19% VDD, 1.54% VSS, bumps as sources (run 09: 9.33% and 7.64%) | 18, sign-off |
+| power | reported | 98.7 mW on the workload run, 141.0 mA per rail | 18, sign-off |
+| hold buffers | fixed at their cause | not counted on run 18 (release 1.1 flow, run 15: 654; run 09: 4,853) | 15, `scripts/hold_buffers.tcl` |
+| capture pulses | two per controller at its period | 2 and 2, 1.034 ns and 1.000 ns apart, final netlist | 18 |
+| scan | eight chains, each in one domain | 7 x clk_smp (1,069 to 1,074), 1 x clk_ch (1,129), shifted on the final netlist | 18 |
+| throughput | >= 500 samples per kcycle, none lost | 505.2 (workload run, input 1% over nominal) | 18, sign-off |
+| size | about 50,000 cells, 6 to 12 lanes | 68,324 standard cells synthesized, 67,609 cells routed with 1,053 spares and the 12 macros, with 6 lanes (specification section 11) | 18 |
+| coverage | 90% of lines and branches | 99.86% and 99.39% | 18, sign-off |
+| mutants | sign-off's bars | 27 of 30 and 19 of 20 caught; 16, 29 and 95 proved to change no port, 6 legal under the interface specification | 18, sign-off; `make proofs` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable, at commit 0c99942 | 18 |
+| timing views | within 5 ps of the routed block at SS and FF | late and early views within 0.1 ps at SS and FF, 350 arcs each | 18, `make compare-views` |
 
 ## ECO
 
@@ -91,8 +86,11 @@ new wire. A miss that they leave is repaired with new or resized cells
 own with every other net held as special wires, checked with all nets
 regular and spliced back, so no other wire moves. After the finishing stage,
 `flow/eco_hold_vt.tcl` times mission mode at FF on the final parasitics and
-swaps the last LVT buffer of any path that misses hold. In runs 10, 11 and 13
-neither found anything to mend.
+swaps the last LVT buffer of any path that misses hold. In run 18 the routed
+database missed hold at FF by 4.4 ps on one endpoint, which no swap mended;
+the repair added one buffer and rerouted two nets in 221 s with no routing
+or antenna violation, and hold at FF came to +3.4 ps. Setup at SS needed
+nothing (+23.1 ps).
 
 The repair runs in up to three passes, each routed and extracted before the
 next is timed, since a net that repair_timing reconnects without a change
@@ -107,31 +105,26 @@ SIGNOFF PASS, drc, lvs, routing and timing among its 30 checks. The run
 record is `runs/13_release.rst`; run 11's single-pass repair had left one
 endpoint at +4.95 ps.
 
-## RTL freeze
+## RTL revision
 
-The RTL is frozen at commit ebf644f (specification section 12). Later changes
-of function would be ECOs on the routed database with their own sign-off
-configuration.
+The RTL was frozen at commit ebf644f for releases 1.0 to 1.0.2. Release 1.1
+is built from the revised RTL of commit 056d407 (specification section 12),
+a new build of the whole flow rather than an ECO, so no ECO patch or metal
+change belongs to it.
 
 ## Open
 
-The revised RTL (tracking loop, pairing through a closed port, LOOP taken
-once per pair) is built by run 17, `make signoff` of commit 00fd7a2, whose
-views are in `views/`. Its sign-off ends in SIGNOFF FAIL on the clock-pin
-slew alone: 65.2 ps at TT against 60 ps on 11 pins of one leaf (run record
-`runs/17_revision.rst`), so it is no release, and release 1.0.2 stays the
-signed-off layout. The mend needed no ECO patch or metal change.
+The item stands in `signoff/pending` with its figure.
 
-The first item stands in `signoff/pending` with its figure.
+- 68,324 standard cells synthesized against about 50,000 planned, with the
+  fewest lanes allowed; the layout adds 1,053 spare cells.
 
-- 68,166 cells synthesized against about 50,000 planned, with the fewest
-  lanes allowed; the 1.1 layout adds 1,053 spare cells.
-- Release 1.1 has not been built by a clean `make signoff`; its trial
-  build of the final flow (run 15) passed the whole sign-off.
-- The delivered layout of release 1.0.2 keeps its scan_out[0] transition of
-  404 ps at SS under 10 fF (integration notes, section 10), which the 1.1
-  layout brings to 90.7 ps (run 14; every scan_out at most 111.0 ps,
-  against 159.7 ps for the worst mission output).
+Release 1.1's sign-off rests on run 18, whose stages from the clock trees on
+were rerun in a working tree after the flow change, and on a second
+`signoff run` after its views were committed. The clean `make signoff` of
+commit 982a41a (run 19) reproduced run 18's stages and views but had not
+finished its sign-off at this commit. Hold at FF keeps
+only +3.4 ps in shift mode and +7.8 ps in func and capture.
 
 Mutant 6 of sign-off's draw stays uncaught: it moves the ch_ port's
 reopening after a second rst_ch_n within the interface specification's

@@ -18,19 +18,17 @@ ports and registers are those of the block specification and the interface
 specification. These notes give what the chip's top level needs to place,
 connect, time, test and power it.
 
-Every figure below names the run that made it. Run 10 is the build of the
-frozen RTL of commit ebf644f to GDS, with the power grid of the block
-specification, section 10, and a clock buffer of its own for each macro. Its
-whole sign-off ends in SIGNOFF PASS with 29 checks passed. Run 11, release
-1.0.1, is the same build made by ``make signoff`` from a clean checkout; its
-layout and figures equal run 10's, and its timing views are written by the
-revised flow/handoff.tcl (section 2.1). Run 09, the first full build, came
-from the RTL of commit 7e95cba.
-
-These notes describe release 1.0.2, whose views stand in commit cc0769a.
-At later commits, views/ holds the views of the next release's trial
-build (run 15), whose layout adds spare cells and moves the scan port
-buffers; they are no release, and a top keeps reading release 1.0.2's.
+Every figure below names the run that made it. These notes describe release
+1.1, the revised RTL of commit 056d407 (tracking loop, pairing after
+rst_smp_n, LOOP register taken once per pair) built to GDS by run 18 with the
+flow of commit 982a41a. The layout has the power grid of the block
+specification, section 10, a clock buffer of its own for each macro, and
+spare cells. The flow's clock-tree stage splits every clock leaf net whose
+estimated slew exceeds 40 ps, and it split nine leaves in run 18. The views
+of run 18 stand in commit 0c99942. The whole sign-off at that commit ends in
+SIGNOFF PASS with 29 checks passed, and the project's own final checks pass
+all 39 steps on run 18. Earlier releases, built from the frozen RTL of
+commit ebf644f, are described in the release notes.
 
 2 Hand-off views
 ================
@@ -84,16 +82,16 @@ the pair of each corner as its maximum and minimum library::
     read_liberty -corner fast -min views/gismondine_cr_fast_early.lib
 
 A top that reads only the late view times hold at the receiver against
-arrivals that are too late, by up to 214.5 ps on reg_ack at FF and at least
-28.5 ps on every output (run 12). OpenSTA's model writer gives the view its pins and arcs, and
-flow/handoff.tcl then replaces every figure with the routed block's own
-timing at that corner, with its extracted parasitics and the sign-off
-derates (5% on cells and nets, 10% on the SRAM macros). Constraints without
-a driving cell and without the sign-off load on the inputs are used, so the
-top's own driver and load come on top of the model. Each view is written in
-a session with only its corner loaded, because with both corners loaded the
-fast view would get the slow corner's clock-to-output delays and hide hold
-misses at the top. The arcs are listed in the table below.
+arrivals that are too late, by up to 154.7 ps on reg_ack at FF and at least
+28.3 ps on every output (run 18). OpenSTA's model writer gives the view its
+pins and arcs, and flow/handoff.tcl then replaces every figure with the
+routed block's own timing at that corner, with its extracted parasitics and
+the sign-off derates (5% on cells and nets, 10% on the SRAM macros).
+Constraints without a driving cell and without the sign-off load on the
+inputs are used, so the top's own driver and load come on top of the model.
+Each view is written in a session with only its corner loaded, because with
+both corners loaded the fast view would get the slow corner's clock-to-output
+delays and hide hold misses at the top. The arcs are listed in the table below.
 
 ======================  ======================  ====================================================
 arc                     Liberty                 figure
@@ -122,25 +120,24 @@ the 10 fF sign-off load plus the output pin's own capacitance (which OpenSTA
 adds to the load of the net at the top), and fails when any arc differs from
 sign-off's timing by more than 5 ps. A late view's clock-to-output is held
 to the latest arrival and an early view's to the earliest. The table gives
-the largest difference per port group, model less block, for the views of
-release 1.0 (run 10), the late views of release 1.0.1 (run 11) and the
-early views (run 12); release 1.0.2 (run 13) rebuilt all four views byte
-for byte. A negative figure is optimistic for setup at the top,
+the largest difference per port group, model less block, for the four views
+of release 1.1 (run 18). The first two columns give release 1.0's views
+(run 10) as history. A negative figure is optimistic for setup at the top,
 and for an early view's clock-to-output a positive one is optimistic for
 hold.
 
-==========  ================  ========  ========  ========  ========  ========  ========
-ports       arc               1.0, SS   1.0, FF   late, SS  late, FF  early,    early,
-                                                                      SS        FF
-==========  ================  ========  ========  ========  ========  ========  ========
-ch\_        setup             -12.8 ps  -7.2 ps   0.0 ps    0.0 ps    0.0 ps    0.0 ps
-ch\_        hold              -13.1 ps  -7.5 ps   0.0 ps    0.0 ps    0.0 ps    0.0 ps
-reg\_       setup             -20.5 ps  -13.1 ps  0.0 ps    0.0 ps    0.0 ps    0.0 ps
-rst\_       setup             -15.1 ps  -10.5 ps  0.0 ps    0.0 ps    0.0 ps    0.0 ps
-tr\_        clock to output   -34.5 ps  -18.7 ps  +0.2 ps   -0.1 ps   +0.2 ps   -0.1 ps
-reg\_       clock to output   -19.4 ps  -11.3 ps  +0.2 ps   -0.1 ps   +0.1 ps   +0.1 ps
-scan_out    clock to output   -98.8 ps  -55.9 ps  -0.4 ps   -0.2 ps   -0.4 ps   -0.1 ps
-==========  ================  ========  ========  ========  ========  ========  ========
+==========  ================  ========  ========  ==========  ==========  ==========  ==========
+ports       arc               1.0, SS   1.0, FF   1.1 late,   1.1 late,   1.1 early,  1.1 early,
+                                                  SS          FF          SS          FF
+==========  ================  ========  ========  ==========  ==========  ==========  ==========
+ch\_        setup             -12.8 ps  -7.2 ps   0.0 ps      0.0 ps      0.0 ps      0.0 ps
+ch\_        hold              -13.1 ps  -7.5 ps   0.0 ps      0.0 ps      0.0 ps      0.0 ps
+reg\_       setup             -20.5 ps  -13.1 ps  0.0 ps      0.0 ps      0.0 ps      0.0 ps
+rst\_       setup             -15.1 ps  -10.5 ps  0.0 ps      0.0 ps      0.0 ps      0.0 ps
+tr\_        clock to output   -34.5 ps  -18.7 ps  +0.1 ps     +0.1 ps     -0.1 ps     +0.1 ps
+reg\_       clock to output   -19.4 ps  -11.3 ps  -0.1 ps     -0.1 ps     -0.1 ps     -0.1 ps
+scan_out    clock to output   -98.8 ps  -55.9 ps  -0.1 ps     -0.1 ps     -0.1 ps     0.0 ps
+==========  ================  ========  ========  ==========  ==========  ==========  ==========
 
 The release 1.0 figures are those of its own comparison, which read the
 tables at 10 fF alone and derated the model's clock-to-output by 5%. Three
@@ -154,7 +151,7 @@ check.
 
 The comparison of an early view fails when it is given the late view of the
 same corner, as a top that reads one view per corner would time hold: at FF
-all 166 clock-to-output arcs fail, reg_ack by +214.5 ps (run 12). The input
+all 166 clock-to-output arcs fail, reg_ack by +154.7 ps (run 18). The input
 constraints are scalars, so they do not follow the slew of the top's driver
 at the pin.
 
@@ -162,13 +159,13 @@ at the pin.
 ====================
 
 The die is 273.46 x 138.73 um (37,938 um2) and the core 269.41 x 134.46 um
-(run 10). The block's origin goes on a point of the chip's 50 um bump lattice,
-so that its bumps stand over its M9 strap pairs (section 7). Placed elsewhere,
-its drop figure no longer holds.
+(run 18, unchanged since run 10). The block's origin goes on a point of the
+chip's 50 um bump lattice, so that its bumps stand over its M9 strap pairs
+(section 7). Placed elsewhere, its drop figure no longer holds.
 
 The block routes signals on M1 to M7 and its power straps on M8 and M9. The
-abstract obstructs M1 to M9 over the whole core, from (0, 0.373) to
-(271.478, 138.732) um (run 10), so the top routes nothing across the block
+abstract obstructs M1 to M9 over the whole core, from (0, 0.469) to
+(271.478, 138.732) um (run 18), so the top routes nothing across the block
 and reaches it only at its edge pins and through the bumps on its M9 straps.
 The top's channel along the north edge carries 78 pins on M5 at about 3.3 um
 pitch, and its channel along the west edge 96 pins on M4 at 0.576 um pitch.
@@ -184,7 +181,7 @@ channelizer input and the timing-recovery output interleave bit by bit from
 west to east, and the two clock pins take a gap at the centre of the bus.
 Every pin is an M5 shape of 0.024 x 0.24 um on the die's top edge at
 y = 138.732 um. The table gives the order with the centre x of the first and
-last pin of each group (run 10, the same as run 09).
+last pin of each group (run 18, unchanged since run 10).
 
 =====  ======================================================  =========  =========
 order  pins, west to east                                      first x    last x
@@ -211,7 +208,7 @@ The register port runs from the top of the west edge downwards, and the test
 and reset pins follow after a gap of 4 um. Every pin is an M4 shape of
 0.24 x 0.024 um on the die's left edge at x = 0, at a pitch of 0.576 um. The
 table gives the order with the centre y of the first and last pin of each
-group (run 10, the same as run 09).
+group (run 18, unchanged since run 10).
 
 =====  ====================================================  =========  =========
 order  pins, top to bottom                                   first y    last y
@@ -231,7 +228,7 @@ VDD and VSS are pins on M9 only, in vertical straps 2 um wide. The straps
 come in pairs every 6.25 um, and a pair is centred on every bump column at
 x = 25 + 50 i um, its VSS strap 1.5625 um west and its VDD strap 1.5625 um
 east of the column, each rounded to the 1 nm grid. The table gives the
-straps by their centres (run 10).
+straps by their centres (run 18, unchanged since run 10).
 
 =====  ======  ========================================  ======================
 rail   straps  centre x (um)                             y (um)
@@ -270,29 +267,29 @@ scan_en               0                              1                          
 test_mode             0                              1                              1
 ====================  =============================  =============================  =============================
 
-With these budgets the block's worst setup slack is +37.1 ps at SS, in func
-and in capture, and its worst hold slack is +4.9 ps at FF in every mode (run
-10, sign-off).
+With these budgets the block's worst setup slack is +23.1 ps at SS, in func
+and in capture. Its worst hold slack is +3.4 ps at FF in shift, from scan_in[0]
+into chain 0, and +7.8 ps at FF in func and in capture (run 18, sign-off).
 
 The register port is asynchronous and uses a four-phase handshake (interface
 specification, section 4.1). The master sets reg_write, reg_addr and
 reg_wdata at least 2 ns before it raises reg_req and holds them until reg_ack
 falls, so the top needs no hold check on them either.
 
-Release 1.0.2 checks reg_rdata and reg_ack only against their one-period
-bounds, which keep the data settled within one clk_smp period of the
-acknowledge. That serves a master that synchronizes reg_ack in two stages.
-From release 1.1 the block also checks, in func and capture at every corner,
-that reg_ack rises at its pin after every reg_rdata bit has settled at its
-own, with the clock's 8 ps hold uncertainty as margin. A master may then take
-the data on the rising acknowledge (interface specification, section 4.1).
+reg_rdata and reg_ack are checked against their one-period bounds, which
+keep the data settled within one clk_smp period of the acknowledge. That
+serves a master that synchronizes reg_ack in two stages. The block also
+checks, in func and capture at every corner, that reg_ack rises at its pin
+after every reg_rdata bit has settled at its own, with the clock's 8 ps hold
+uncertainty as margin. A master may therefore take the data on the rising
+acknowledge (interface specification, section 4.1).
 
 The timing views carry setup arcs on reg_req, the held data and the resets
 against clk_smp or clk_ch, with the block's clock insertion subtracted. A top
 that times these ports as the block does, by set_max_delay with
 -ignore_clock_latency, gets a bound about one insertion delay too generous
 from the model. Such a top takes the model's max_clock_tree_path of the
-pin's clock, 290.7 ps for clk_smp at SS in run 10, off each of these bounds.
+pin's clock, 306.0 ps for clk_smp at SS in run 18, off each of these bounds.
 
 6 Clocks and resets
 ===================
@@ -312,22 +309,28 @@ scan_clk    chip's test controller              10.0 ns
 
 clk_smp and clk_ch enter at the north centre, and each passes its own clock
 controller next to its pin, so the top's tree ends at these two pins. The
-next table gives the block's own trees, controller included (run 10,
-sign-off).
+next table gives the block's own trees in func, controller included (run
+18, the project's own final checks). The port registers' figure is the
+largest offset of a north-edge port register's clock arrival from the mean
+arrival of the domain's registers.
 
-=========================================  ===========  ===========
-figure                                     clk_smp      clk_ch
-=========================================  ===========  ===========
-insertion delay, SS                        326.3 ps     181.7 ps
-skew among the registers, SS               61.7 ps      16.0 ps
-skew among the registers, FF               52.9 ps      15.7 ps
-skew among the port registers, SS          21.4 ps      5.5 ps
-=========================================  ===========  ===========
+=========================================  =================  =================
+figure                                     clk_smp            clk_ch
+=========================================  =================  =================
+insertion delay to the registers, SS       257.3 to 327.0 ps  166.0 to 182.1 ps
+skew among the registers, SS               69.7 ps            16.1 ps
+skew among the registers, FF               59.4 ps            16.4 ps
+skew over every sink, macros included, SS  69.7 ps            42.4 ps
+skew over every sink, macros included, FF  59.4 ps            40.0 ps
+port registers' largest offset, SS         25.6 ps            4.0 ps
+=========================================  =================  =================
 
-The worst slew at a register's clock pin is 52.5 ps at TT, within the limit
-of 60 ps (run 10, sign-off). Each macro's clock pin has a buffer of its own,
-driven from higher up the tree than the registers' leaves, so the macros see
-the clock about 45 ps (FF) to 60 ps (SS) ahead of the registers (run 10).
+The worst slew at a register's clock pin is 44.2 ps at TT, within the limit
+of 60 ps (run 18, sign-off). Each macro's clock pin has a buffer of its own,
+driven from higher up the tree than the registers' leaves. The twelve macro
+clock pins on clk_smp therefore see the clock 11 to 33 ps (SS) and 9 to 28 ps
+(FF) ahead of the registers' mean arrival, and the register file's write
+clock sees clk_ch 33 ps (SS) and 30 ps (FF) ahead (run 18).
 
 clk_smp and clk_ch are asynchronous. Every signal between them crosses inside
 the block through synchronizers, and the top needs no exception between them
@@ -386,9 +389,9 @@ y (um)     x = 25    x = 75    x = 125   x = 175   x = 225
 7.2 Current and drop
 --------------------
 
-Sign-off's power analysis gives 98.41 mW in func at the typical corner, 0.7 V,
+Sign-off's power analysis gives 98.68 mW in func at the typical corner, 0.7 V,
 with the activity of the testbench's workload run and the macros at their
-assumed power (run 10, sign-off). That is 140.6 mA on each rail, 17.6 mA for
+assumed power (run 18, sign-off). That is 141.0 mA on each rail, 17.6 mA for
 each of the eight VDD bumps and 20.1 mA for each of the seven VSS bumps on
 average. The macros' power is an assumption of 3 mW for each 256x64 macro and
 the register file and 5 mW for each 256x128 macro and the 64x256, since they
@@ -397,13 +400,15 @@ have no power view.
 The specification allows 3% static drop per rail. The table gives the worst
 static drop of each rail, with the bumps as ideal sources, each feeding its
 rail's three straps under its pad at the pad's centre and 6 um above and below
-(run 10, sign-off).
+(run 18, sign-off).
 
 =====  ===============  =======  ======================================================
 rail   drop             limit    worst point
 =====  ===============  =======  ======================================================
-VDD    1.39%, 9.7 mV    3%       a leaf clock buffer near the south-west history macros
-VSS    1.49%, 10.4 mV   3%       the clk_smp root buffer at the north edge
+VDD    1.19%, 8.3 mV    3%       the crossing buffer's register-file macro, at
+                                 (145.0, 109.0) um
+VSS    1.54%, 10.8 mV   3%       the clk_smp root buffer at the north edge, at
+                                 (134.9, 135.5) um
 =====  ===============  =======  ======================================================
 
 The top's own drop adds to the block's.
@@ -415,23 +420,25 @@ The top's own drop adds to the block's.
 ----------
 
 The block has eight scan chains, each in one domain. The table gives their
-lengths (run 10).
+lengths, as shifted through run 18's final netlist.
 
 ======  ========  ======  ====================  =====================
 chain   domain    length  in                    out
 ======  ========  ======  ====================  =====================
-0 to 5  clk_smp   1,067   scan_in[0] to [5]     scan_out[0] to [5]
-6       clk_smp   1,063   scan_in[6]            scan_out[6]
-7       clk_ch    1,097   scan_in[7]            scan_out[7]
+0 to 5  clk_smp   1,074   scan_in[0] to [5]     scan_out[0] to [5]
+6       clk_smp   1,069   scan_in[6]            scan_out[6]
+7       clk_ch    1,129   scan_in[7]            scan_out[7]
 ======  ========  ======  ====================  =====================
 
 Chain 7 holds the input capture, pairing and write-side flip-flops. The reset
 synchronizers, the synchronizers' first stages and the clock controllers' own
 flip-flops are in no chain. Every scan flip-flop inverts, because the kit's
-scan flip-flop has only an inverted output. All eight chains have an odd
-length, so scan_out shows each shifted bit inverted. Every scan_in and
-scan_out pin meets a buffer next to the pin (run 10). The netlist with scan
-lists each chain in order.
+scan flip-flop has only an inverted output. Chains 0 to 5 have an even
+length, so their scan_out shows each bit as it was shifted in. Chains 6 and
+7 have an odd length, so theirs shows each bit inverted (run 18). Every
+scan_in and scan_out pin meets a buffer, and no scan_out transition exceeds
+110.6 ps at SS under the 10 fF load (run 18). The netlist with scan lists
+each chain in order.
 
 8.2 Protocol
 ------------
@@ -441,7 +448,7 @@ shift, test_mode and scan_en are high and each clock controller passes
 scan_clk to its domain, at 10 ns. For capture the tester holds scan_clk low
 and lowers scan_en. Each controller synchronizes the fall of scan_en into its
 own domain on its free-running functional clock and then releases exactly two
-functional pulses, launch and capture. Run 10's final netlist gave two pulses
+functional pulses, launch and capture. Run 18's final netlist gave two pulses
 on each, 1.034 ns and 1.000 ns apart. The tester holds scan_clk low while
 scan_en changes, so that the clock selection does not glitch. In shift the
 ch\_ inputs must be held low, and the partition that receives the tr\_ outputs
@@ -498,7 +505,7 @@ served once the clear pass ends.
 ==========
 
 The tables below are generated by the project's final checks
-(``scripts/signoff_checks.sh``) on run 10's final database and parasitics,
+(``scripts/signoff_checks.sh``) on run 18's final database and parasitics,
 and are included here as written.
 
 9.1 North port row
@@ -537,11 +544,12 @@ count of endpoints it covers and its written reason.
 .. include:: ../runs/analyses/capture_exceptions.rst
    :start-line: 2
 
-The capture pulses were simulated on run 10's final netlist with the cells'
-functional models and without routed delays, since the flow writes no SDF:
-each controller gave exactly two pulses, 1.034 ns apart for clk_smp and
-1.000 ns for clk_ch. Minimum pulse width is judged in every mode by
-sign-off's slack check, which passed.
+The capture pulses were simulated on run 18's final netlist with the cells'
+functional models and without routed delays, because the flow writes no SDF.
+In each of the four capture windows each controller gave exactly two
+pulses, 1.034 ns apart for clk_smp and 1.000 ns for clk_ch. Minimum pulse
+width is judged in every mode by sign-off's slack check, which passed on
+run 18.
 
 9.4 Power and drop
 ------------------
@@ -562,14 +570,11 @@ drawn from sign-off's ir check with the bumps as sources.
 The table gives what stands open and what it means for the top.
 
 ========================  ==============================================  ==============================================
-item                      figure (runs 10, 11 and 13)                     effect at the top
+item                      figure (run 18)                                 effect at the top
 ========================  ==============================================  ==============================================
-cell count                68,166 synthesized and 66,727 routed against    none, the outline of section 3 is fixed
-                          about 50,000 planned, with six lanes
-scan_out[0] transition    404 ps at SS under 10 fF (run 13); its buffer   the top's receiver of scan_out[0] sees more
-                          stands 83 um from the pin                       than the cells' 320 ps limit at SS: buffer it
-                                                                          at the block's edge, or keep its load under
-                                                                          about 3 fF
+cell count                68,324 standard cells synthesized and 67,609    none, the outline of section 3 is fixed
+                          cells with the macros in the final layout,
+                          against about 50,000 planned, with six lanes
 ========================  ==============================================  ==============================================
 
 11 Open items
@@ -577,11 +582,12 @@ scan_out[0] transition    404 ps at SS under 10 fF (run 13); its buffer   the to
 
 The repair of timing by new or resized cells routes only the changed nets,
 in up to three passes, and reaches a layout that passes the whole sign-off.
-On run 13's routed database with a planted hold margin of 8 ps it added 8
-buffers in two passes, rerouted 16 nets, moved no other net and held +8.0 ps
-of hold at FF (run record of run 13). A late repair on the delivered layout
-changes its timing, so the top needs the views written from its result.
+Run 18's routed database held -4.4 ps of hold at FF. The repair added one
+hold buffer in one pass, rerouted two nets and left +3.4 ps of hold at FF
+(run 18). A late repair on the delivered layout changes its timing, so the
+top needs the views written from its result.
 
-The frozen RTL synthesizes to 68,166 cells with six lanes, the fewest the
-block specification accepts (section 11), against about 50,000 planned, and
-run 10 placed and routed 66,727.
+The revised RTL synthesizes to 68,324 standard cells (68,336 with the twelve
+macros) with six lanes, the fewest the block specification accepts (section
+11), against about 50,000 planned. Run 18's final layout holds 67,609 cells,
+the twelve macros and 1,053 spare cells among them.

@@ -53,6 +53,12 @@ outline and constraints are those of release 1.0.2, and reg_ack gains the
 data check in the func and capture constraints (integration notes,
 section 5).
 
+The scan chains change length (1,074 flops in chains 0 to 5, 1,069 and
+1,129 in chains 6 and 7, run 18), so chains 0 to 5 no longer invert from
+scan_in to scan_out, and test patterns of release 1.0.2 do not apply
+(integration notes, section 8.1). The abstract's obstruction now starts at
+y = 0.469 um in place of 0.373 um.
+
 2 Release 1.0.2
 ===============
 

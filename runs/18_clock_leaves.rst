@@ -106,5 +106,6 @@ empty build folder at eight threads, started while run 18 was routing. Its
 stage figures equal run 18's (67,609 cells, setup +23.1 ps at SS, the same
 eco repair from -4.4 to +3.4 ps of hold at FF), and its LEF, Liberty and
 SDC views equal the views committed at 0c99942 byte for byte (cmp). Its
-sign-off had not finished when release 1.1 was committed, so it gave no
-sign-off figure; at commit 982a41a it would fail rebuilt in any case.
+sign-off, which ended after the release commit, gave run 18's first
+verdict: SIGNOFF FAIL with 27 passed, failing rebuilt (the views at commit
+982a41a were run 17's) and clocks (the pending row of the met slew item).

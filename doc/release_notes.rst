@@ -28,7 +28,8 @@ checks pass all 39 steps. Its first sign-off, at commit 982a41a, had failed
 rebuilt (the committed views were run 17's) and clocks, on the pending row
 of the met clock-slew item alone. The clean ``make signoff`` of commit
 982a41a (run 19) reproduced run 18's stage figures and views byte for byte
-but had not finished its sign-off when the release was committed.
+and its sign-off then failed on the same two checks (SIGNOFF FAIL, 27
+passed).
 
 The table lists what the release changes against release 1.0.2 and the
 failed build of the revised RTL (run 17).

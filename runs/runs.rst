@@ -60,6 +60,6 @@ revised RTL (commit 056d407); run 16's setup is the routed figure before
 the eco stage, which crashed there and, mended, swapped 14 cells to reach
 +60.5 ps on a copy of that database; its hold was not read. Run 17 failed sign-off on the clock-pin slew. Run 18 is
 release 1.1, with clock leaves split by slew; run 19, the clean build of
-the same commit, equals it and had not finished its sign-off at the
-release commit. Runs 17 to 19 read hold after the eco stage, from
+the same commit, equals it and its sign-off failed on the same two checks
+as run 18's first. Runs 17 to 19 read hold after the eco stage, from
 sign-off or, for run 19, from the flow.

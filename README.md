@@ -27,8 +27,8 @@ Run 18 was not one clean `make signoff`. Its first sign-off, at commit
 whose only complaint was the pending row of the met clock-slew item; commit
 0c99942 carries the new views and drops the row. A clean `make signoff` of
 commit 982a41a (run 19) rebuilt every stage with run 18's figures and
-views equal to run 18's byte for byte; its sign-off had not finished when
-this commit was made.
+views equal to run 18's byte for byte; its sign-off then failed on the
+same two checks (SIGNOFF FAIL, 27 passed).
 
 Release 1.1 mends the clock-pin slew that failed run 17 (65.2 ps at TT on
 one leaf of lane 3's gated clock, against 60 ps). After the tree is built,

@@ -888,20 +888,25 @@ The 1,053 spares are 1.56% of the final layout's 67,609 cells and 0.54% of
 its cell area, and the routed layout fills 54.3% of the core with them
 against 54.0% without (run 18). The clusters serve every standard-cell
 region, as the table shows by the unit of each cluster's nearest register.
-The table is run 14's, a trial build of this flow with the frozen RTL.
+The table is run 18's, from the unit count of ``scripts/spare_cells.tcl``
+on its final database.
 
 ===============================================  ==========  ========
 region                                           registers   clusters
 ===============================================  ==========  ========
-correlator bank, lanes and control               2,517       18
+correlator bank, lanes and control               2,517       19
 header capture and store                         795         10
-header autocorrelator and CORDIC                 1,300       19
-tracking loop                                    937         11
-slot pipeline, scheduler and acquisition         1,493       7
-input capture, pairing and crossing buffer       1,346       5
-register port and output formatter               181         10
-clock controllers, resets and other              27          1
+header autocorrelator and CORDIC                 1,300       21
+tracking loop                                    985         9
+slot pipeline, scheduler and acquisition         1,493       9
+input capture, pairing and crossing buffer       1,378       4
+register port and output formatter               181         9
+clock controllers, resets and other              27          0
 ===============================================  ==========  ========
+
+The last region's 27 registers (clock controllers, reset and overflow
+synchronizers, and 11 at the top level) have no cluster of their own as
+nearest; the largest distances of the table above include them.
 
 11 Size
 =======

@@ -25,8 +25,8 @@ run    lanes   stage reached   WNS        TNS   hold WNS   overflow  DRC    area
 15     6       GDS, sign-off   +45.5 ps   0     +5.1 ps    0         0      18,686       67,328  654           none needed
 16     6       routing         -0.02 ps   n/a   n/a        n/a       n/a    18,713       n/a     n/a           14 VT swaps
 17     6       GDS, sign-off   +0.8 ps    0     +8.0 ps    0         0      18,713       67,577  n/a           none needed
-18     6       GDS, sign-off   +23.1 ps   0     +3.4 ps    0         0      18,713       67,609  n/a           1 hold buffer
-19     6       GDS, views      +23.1 ps   0     +3.4 ps    0         0      18,713       67,609  n/a           1 hold buffer
+18     6       GDS, sign-off   +23.1 ps   0     +3.4 ps    0         0      18,713       67,609  716           1 hold buffer
+19     6       GDS, views      +23.1 ps   0     +3.4 ps    0         0      18,713       67,609  716           1 hold buffer
 =====  ======  ==============  =========  ====  =========  ========  =====  ===========  ======  ============  ==================
 
 Area is the synthesized area with the 10,216 um2 of macros. Run 00's figures

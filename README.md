@@ -66,7 +66,7 @@ figures (run 13, frozen RTL of commit ebf644f) stand in the release notes.
 | routing layers | signals M1 to M7, M8 and M9 power | router checker and DRC clean | 18, sign-off |
 | static IR drop per rail | <= 3% | 1.19% VDD, 1.54% VSS, bumps as sources (run 09: 9.33% and 7.64%) | 18, sign-off |
 | power | reported | 98.7 mW on the workload run, 141.0 mA per rail | 18, sign-off |
-| hold buffers | fixed at their cause | not counted on run 18 (release 1.1 flow, run 15: 654; run 09: 4,853) | 15, `scripts/hold_buffers.tcl` |
+| hold buffers | fixed at their cause | 716 (471 on scan hops, 132 register data, 79 input ports, 32 crossings, 2 output ports); run 15: 654, run 09: 4,853 | 18, `scripts/hold_buffers.tcl` |
 | capture pulses | two per controller at its period | 2 and 2, 1.034 ns and 1.000 ns apart, final netlist | 18 |
 | scan | eight chains, each in one domain | 7 x clk_smp (1,069 to 1,074), 1 x clk_ch (1,129), shifted on the final netlist | 18 |
 | throughput | >= 500 samples per kcycle, none lost | 505.2 (workload run, input 1% over nominal) | 18, sign-off |

@@ -27,7 +27,8 @@ spare cells. The flow's clock-tree stage splits every clock leaf net whose
 estimated slew exceeds 40 ps, and it split nine leaves in run 18. The views
 of run 18 stand in commit 0c99942. The whole sign-off at that commit ends in
 SIGNOFF PASS with 29 checks passed, and the project's own final checks pass
-all 39 steps on run 18. Earlier releases, built from the frozen RTL of
+all 39 steps on run 18. One ``make signoff`` from a clean checkout of
+commit 5d80015 (run 20) rebuilt the same layout and views and passed both. Earlier releases, built from the frozen RTL of
 commit ebf644f, are described in the release notes.
 
 2 Hand-off views

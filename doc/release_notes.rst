@@ -10,9 +10,9 @@ Gismondine-CR release notes
 =============
 
 Release 1.1 is the revised RTL of commit 056d407 built with the flow of
-commit 982a41a at the Makefile's eight threads (run 18), with its views in
-commit 0c99942. The revision mends three faults of function: the tracking
-loop now pulls in to the carrier rather than to a multiple of the frame
+commit 982a41a at the Makefile's eight threads (runs 18 and 20), with its
+views in commit 0c99942. The revision mends three faults of function: the
+tracking loop now pulls in to the carrier rather than to a multiple of the frame
 rate (block specification, section 5.7), pairs keep their place after
 rst_smp_n alone, and LOOP is taken once per pair. The register port also
 gains a data check that reg_ack rises after reg_rdata has settled, and the
@@ -30,6 +30,13 @@ of the met clock-slew item alone. The clean ``make signoff`` of commit
 982a41a (run 19) reproduced run 18's stage figures and views byte for byte
 and its sign-off then failed on the same two checks (SIGNOFF FAIL, 27
 passed).
+
+One ``make signoff`` from a clean checkout of commit 5d80015, which holds
+run 18's views and differs from commit 0c99942 only in documents (run 20),
+then built every stage with an empty build folder, wrote views equal to the
+committed ones and ended in SIGNOFF PASS with 29 checks passed and five not
+applicable; the project's own checks passed all 39 steps. Its netlists and
+final DEF equal run 18's byte for byte.
 
 The table lists what the release changes against release 1.0.2 and the
 failed build of the revised RTL (run 17).

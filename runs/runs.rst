@@ -27,6 +27,7 @@ run    lanes   stage reached   WNS        TNS   hold WNS   overflow  DRC    area
 17     6       GDS, sign-off   +0.8 ps    0     +8.0 ps    0         0      18,713       67,577  n/a           none needed
 18     6       GDS, sign-off   +23.1 ps   0     +3.4 ps    0         0      18,713       67,609  716           1 hold buffer
 19     6       GDS, views      +23.1 ps   0     +3.4 ps    0         0      18,713       67,609  716           1 hold buffer
+20     6       GDS, sign-off   +23.1 ps   0     +3.4 ps    0         0      18,713       67,609  716           1 hold buffer
 =====  ======  ==============  =========  ====  =========  ========  =====  ===========  ======  ============  ==================
 
 Area is the synthesized area with the 10,216 um2 of macros. Run 00's figures
@@ -55,11 +56,14 @@ whose 67,314 cells include the 1,053 spares and whose sign-off failed on
 electrical alone; its area is the synthesized area, to which the spares add
 106 um2. Run 15
 adds the global-route repair margin (commit fdd6f0c) and rebuilt from run
-14's clock-tree database; its sign-off passed. Runs 16 to 19 build the
+14's clock-tree database; its sign-off passed. Runs 16 to 20 build the
 revised RTL (commit 056d407); run 16's setup is the routed figure before
 the eco stage, which crashed there and, mended, swapped 14 cells to reach
 +60.5 ps on a copy of that database; its hold was not read. Run 17 failed sign-off on the clock-pin slew. Run 18 is
 release 1.1, with clock leaves split by slew; run 19, the clean build of
 the same commit, equals it and its sign-off failed on the same two checks
-as run 18's first. Runs 17 to 19 read hold after the eco stage, from
-sign-off or, for run 19, from the flow.
+as run 18's first. Run 20 is release 1.1 signed off by one ``make
+signoff`` from a clean checkout of commit 5d80015; its figures, netlists
+and final DEF equal run 18's. The hold-margin trial on a copy of run 18's
+routed database (run record of run 20) is not a row. Runs 17 to 20 read
+hold after the eco stage, from sign-off or, for run 19, from the flow.

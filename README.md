@@ -11,24 +11,21 @@ to timing recovery. It is one flat ASAP7 block, `gismondine_cr`, clocked at
 
 ![routed layout by unit](runs/units.png)
 
-The block is **signed off** at release 1.1. Its layout is run 18, the
-revised RTL of commit 056d407 (tracking loop, pairing through a closed port,
-LOOP taken once per pair) built at the Makefile's eight threads with the
-flow of commit 982a41a: placement from an empty build folder, then every
-stage from the clock trees on. The whole `signoff run --record` at commit
-0c99942, which holds run 18's views, ends on that build in SIGNOFF PASS
-with 29 checks passed and five not applicable (frozen, antenna, levels,
-faults, and record, which wrote its 14 figures to `runs/signoff.csv`). The
-project's own final checks (`scripts/signoff_checks.sh`) pass all 39 steps
-on the same build. The run record is `runs/18_clock_leaves.rst`.
+The block is **signed off** at release 1.1. One `make signoff` from a clean
+checkout of commit 5d80015 with an empty build folder (run 20) built every
+stage at the Makefile's eight threads, from the revised RTL of commit
+056d407 (tracking loop, pairing through a closed port, LOOP taken once per
+pair) and the flow of commit 982a41a, wrote views equal to those committed,
+and ended in SIGNOFF PASS with 29 checks passed and five not applicable
+(frozen, antenna, levels, faults, and record, which wrote its 14 figures to
+`runs/signoff.csv`). The project's own final checks
+(`scripts/signoff_checks.sh`) then passed all 39 steps. The run record is
+`runs/20_clean_signoff.rst`.
 
-Run 18 was not one clean `make signoff`. Its first sign-off, at commit
-982a41a, failed rebuilt (views/ still held run 17's views) and clocks,
-whose only complaint was the pending row of the met clock-slew item; commit
-0c99942 carries the new views and drops the row. A clean `make signoff` of
-commit 982a41a (run 19) rebuilt every stage with run 18's figures and
-views equal to run 18's byte for byte; its sign-off then failed on the
-same two checks (SIGNOFF FAIL, 27 passed).
+Run 20's netlists and final DEF equal those of run 18, the build on which
+the release's views were first made, byte for byte, and so do its figures.
+Run 18 itself had been signed off by a second `signoff run` once its views
+were committed (run record `runs/18_clock_leaves.rst`).
 
 Release 1.1 mends the clock-pin slew that failed run 17 (65.2 ps at TT on
 one leaf of lane 3's gated clock, against 60 ps). After the tree is built,
@@ -48,7 +45,8 @@ on the east edge, with the correlator lanes west of them.
 
 Each figure names the run that made it; the runs are recorded under `runs/`.
 The figures below were read off run 18 (release 1.1): the stage reports,
-sign-off at commit 0c99942 and the project's own checks. Release 1.0.2's
+sign-off at commit 0c99942 and the project's own checks. Run 20, the clean
+build of the release, gave the same figures. Release 1.0.2's
 figures (run 13, frozen RTL of commit ebf644f) stand in the release notes.
 
 | target | specification | measured | run |
@@ -73,7 +71,7 @@ figures (run 13, frozen RTL of commit ebf644f) stand in the release notes.
 | size | about 50,000 cells, 6 to 12 lanes | 68,324 standard cells synthesized, 67,609 cells routed with 1,053 spares and the 12 macros, with 6 lanes (specification section 11) | 18 |
 | coverage | 90% of lines and branches | 99.86% and 99.39% | 18, sign-off |
 | mutants | sign-off's bars | 27 of 30 and 19 of 20 caught; 16, 29 and 95 proved to change no port, 6 legal under the interface specification | 18, sign-off; `make proofs` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable, at commit 0c99942 | 18 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable, one clean `make signoff` at commit 5d80015 | 20 |
 | timing views | within 5 ps of the routed block at SS and FF | late and early views within 0.1 ps at SS and FF, 350 arcs each | 18, `make compare-views` |
 
 ## ECO
@@ -119,12 +117,11 @@ The item stands in `signoff/pending` with its figure.
 - 68,324 standard cells synthesized against about 50,000 planned, with the
   fewest lanes allowed; the layout adds 1,053 spare cells.
 
-Release 1.1's sign-off rests on run 18, whose stages from the clock trees on
-were rerun in a working tree after the flow change, and on a second
-`signoff run` after its views were committed. The clean `make signoff` of
-commit 982a41a (run 19) reproduced run 18's stages and views but had not
-finished its sign-off at this commit. Hold at FF keeps
-only +3.4 ps in shift mode and +7.8 ps in func and capture.
+Hold at FF keeps only +3.4 ps in shift mode (from scan_in[0]) and +7.8 ps
+in func and capture. A trial of the eco stage with a hold margin of 6 ps on
+a copy of run 18's routed database added one buffer and read +6.3 ps in
+shift at sign-off's timing checks (run record of run 20, section 21); the
+margin waits for the next release, which needs its own clean build.
 
 Mutant 6 of sign-off's draw stays uncaught: it moves the ch_ port's
 reopening after a second rst_ch_n within the interface specification's

@@ -18,8 +18,8 @@ Run 20 is ``make signoff`` from a clean checkout of commit 5d80015 with an
 empty build folder at the Makefile's eight threads. That commit holds the
 flow and RTL of release 1.1 (commits 982a41a and 056d407), run 18's views
 and a pending list with the cell count alone; it differs from commit
-0c99942 only in documents. The stages took the times below (wall clock,
-from the database files' dates). An ECO trial (section 21) ran beside it
+0c99942 only in documents. The table gives the time at which each stage
+finished (UTC, night of 22 to 23 December 2026, from the files' dates). An ECO trial (section 21) ran beside it
 at four threads from 23:36 to 23:46, and the trial's timing sign-off at
 four jobs until about 00:06, through the clock-tree stage and global
 route.

@@ -134,8 +134,9 @@ The project needs the machine's `signoff` command, which is its sign-off: only
 its `SIGNOFF PASS` counts as signed off. It also uses Yosys (with read_slang),
 OpenROAD and OpenROAD-flow-scripts with its asap7 platform, Verilator, Icarus
 Verilog, KLayout's Python module, GNU make and Python 3 with NumPy and pytest
-(`.ci/run` installs pytest from PyPI, or from the distribution's package where the system Python refuses pip). `make proofs`, outside CI,
-needs SymbiYosys with Yices.
+(`.ci/run` installs pytest from PyPI, or from the distribution's package where
+the system Python refuses pip). `make proofs`, outside CI, needs SymbiYosys
+with Yices.
 
 ## Use
 
